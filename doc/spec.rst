@@ -1,0 +1,246 @@
+Melaka-ACQ specification
+========================
+
+Melaka-ACQ is the acquisition engine of a GLONASS L1 FDMA timing receiver. An ADC macro (``fe_adc``)
+delivers 4-bit complex samples at 9 Msps that cover the 14 frequency slots. The top level sets the
+ADC gain with an AGC, splits the band into slots with a 16-bin polyphase channelizer, requantizes
+each slot to 2-bit I/Q and stores up to 3 ms of every slot in seven sample buffer SRAMs. Four
+copies of the hardened partition ``corr_tile`` then search slot and Doppler hypotheses over all
+1,022 half-chip code phases. The top keeps the best peak of each slot and sends one 64-bit result
+word per slot to the tracking channels.
+
+The core runs on ``clk`` at 117 MHz (8.547 ns, 13 times the sample rate). The APB slave runs on
+``pclk`` at 50 MHz, asynchronous to ``clk``. Ports and registers are listed in the interface
+description (doc/interface.rst). The reference model in ``model/`` implements every arithmetic rule
+of this document bit for bit.
+
+Time base
+---------
+
+The capture register takes ``SMP_I``, ``SMP_Q`` and ``SMP_VALID`` from the macro at every
+``clk`` edge. Every sample whose ``SMP_VALID`` is captured while the core is out of reset is
+counted. With E the first ``clk`` edge at which ``rst_n`` is high, the core registers leave reset
+at edge E + 3 (two synchronizer stages and one register), and the first sample counted is the first
+one captured at or after edge E + 3. The sample index *n* starts at 0 with the first counted sample after a core reset and
+increases by one per sample. The core keeps these free-running counts, all cleared by the core
+reset:
+
+=====================  ====================================  ============================
+count                  rule                                  use
+=====================  ====================================  ============================
+block index *b*        n div 8                               channelizer blocks
+block parity           b mod 2                               rotation of odd blocks
+window sample          n mod 1024                            AGC window
+millisecond phase      b mod 1125                            capture start boundary
+millisecond count      b div 1125 (32 bits, wraps)           ``TIME_REF``, ``MS_COUNT``
+=====================  ====================================  ============================
+
+A millisecond boundary is a block *b* with b mod 1125 = 0. Because 1125 blocks of 104 cycles are
+exactly 117,000 cycles, boundaries recur every millisecond of ADC time.
+
+AGC
+---
+
+The AGC counts outer codes over windows of 1,024 samples (n mod 1024 = 0 to 1023). A component
+is an outer code when its two top bits differ (values -8 to -5 and 4 to 7). Both I and Q are
+counted, so a window holds 0 to 2,048 outer codes. At the end of each window the count *c* is
+compared with ``AGC_LIMITS``: the gain code decreases by one when c > high and increases by one
+when c < low, and it stays within 0 to 63. In manual mode (``CTRL.agc_manual``) the gain code is
+``AGC_GAIN.manual`` and the window count still runs. The gain code resets to 32.
+
+The gain code reaches the macro pin ``GAIN`` at the third ``clk`` edge after the edge that
+captures the last sample of a window (capture, count, compare, gain register). The macro latches
+it at the next edge, so the loop closes within 5 cycles of the sample at the macro pin, and the
+next sample (13 cycles later) is taken with the new gain.
+
+Channelizer
+-----------
+
+Let x[n] = I[n] + jQ[n] be the counted samples (4-bit two's complement each). Block *b* holds
+samples 8b to 8b+7 and is processed once its last sample has been captured. The prototype filter
+h[t], t = 0 to 127, is a Hann-windowed sinc with its cutoff at half the slot spacing, scaled to a
+peak of 511:
+
+.. math::
+
+   h[t] = \operatorname{round}\Big(511 \cdot \frac{s[t]}{\max s}\Big), \quad
+   s[t] = \operatorname{sinc}\Big(\frac{t - 63.5}{16}\Big)\Big(\tfrac12 - \tfrac12\cos\frac{2\pi(t+0.5)}{128}\Big)
+
+where round() is round half up. ``model/coefficients.py`` prints the 128 integers, which sum to
+8,202.
+
+For block *b* with N = 8b + 7, the 16 branch sums are
+
+.. math::
+
+   v[p] = \Big(\sum_{q=0}^{7} h[16q+p] \, x[N - 16q - p]\Big) \gg 3, \quad p = 0 \ldots 15
+
+with an arithmetic (floor) shift. Samples before n = 0 count as zero. The sums are exact before the
+shift (|sum| <= 6,560), and v[p] fits 11 bits signed.
+
+On odd blocks the branch sums are rotated by 8: u[p] = v[(p + 8) mod 16] when b is odd and u[p] =
+v[p] when b is even. Without the rotation, bin k of block b carries a factor (-1)^(kb) because the
+decimation (8) is half the branch count (16).
+
+The DFT uses twiddles C[m] = round(127 cos(2 pi m / 16)) and S[m] = round(127 sin(2 pi m / 16)):
+
+.. math::
+
+   Y[k] = \Big(\sum_{p=0}^{15} u[p] \, (C[kp \bmod 16] + j S[kp \bmod 16])\Big) \gg 8
+
+computed exactly in 23-bit signed arithmetic and then shifted arithmetically, so the real and
+imaginary parts are each floor(sum / 256) and fit 16 bits signed. Bin k holds the slot at
+k x 0.5625 MHz from band centre (a tone e^(j 2 pi k n / 16) lands at DC of bin k). Slot index
+s = k + 7 for k = -7 to +6, taken from bin k mod 16, so slot 0 is bin 9 and slot 13 is bin 6. Bins
+8 (-8) and 7 are computed but not stored. Each slot gets one complex sample per block, at 1.125 Msps.
+
+Requantizer
+-----------
+
+Every slot sample y (real and imaginary parts alike) becomes 2 bits: a sign bit, set when y < 0,
+and a magnitude bit, set when y >= T or y < -T, where T is the slot's threshold. The stored levels
+are +-1 (magnitude bit 0) and +-3 (magnitude bit 1). A slot sample is one nibble: bit 3 I sign,
+bit 2 I magnitude, bit 1 Q sign, bit 0 Q magnitude.
+
+With ``CTRL.req_adapt`` set (the reset value) each slot adapts its own threshold. The slot keeps a
+20-bit accumulator A, reset to 1,024, and T = A >> 4. After each sample of the slot,
+A += d(I) + d(Q), where d is +2 for a set magnitude bit and -1 otherwise, and A is then held to the
+range 16 to 1,048,575. This settles at one third of the components above the threshold, near the
+optimum for 2-bit quantization of Gaussian noise. With ``CTRL.req_adapt`` clear, every slot uses
+T = ``REQ_THRESH`` and its accumulator holds. The threshold used for a sample is the one before that
+sample's own update.
+
+Capture and sample buffers
+--------------------------
+
+A write of ``CMD.start`` while the engine is idle arms a capture. The capture begins at the next
+millisecond boundary block b0 whose processing starts after the command is seen in the core
+domain, and stores blocks b0 to b0 + 1125 M - 1 for M = ``CAPTURE_CFG.ms`` (1 to 3). ``TIME_REF``
+takes the millisecond count of b0. The code phase of every result of the sweep counts from sample
+n = 8 b0 + 7 at the ADC pins. A start while a capture or sweep is running is refused and sets
+``IRQ_STATUS.refused``.
+
+Slot sample j of the capture (j = 0 to 1125 M - 1) belongs to millisecond m = j div 1125 and
+sample s = j mod 1125. It is stored in buffer i = slot div 2, at word 256 (slot mod 2) + 71 m +
+s div 16, nibble s mod 16 (bits 4 (s mod 16) + 3 down to 4 (s mod 16)). Each millisecond takes 71
+words, and nibbles 5 to 15 of its last word are unused. Writes are bit-masked nibble writes, 14 per
+block. Buffers are not written outside a capture, and are only read during a sweep.
+
+Sample reads are time-division multiplexed. In cycle c only partition c mod 4 may read, so at most
+one macro is read in a cycle. A partition raises ``smp_req`` for one cycle with ``smp_addr`` (slot
+and word), at most once in any four consecutive cycles and with at most two requests outstanding.
+The top returns the 64-bit word with ``smp_valid`` for one cycle, in request order, at most 8
+cycles after the request cycle.
+
+Jobs and scheduling
+-------------------
+
+The sweep that follows a capture runs one job per enabled slot and Doppler bin, in slot order and
+then bin order: slots with their bit set in ``SWEEP_CFG.slots``, bins ``SWEEP_CFG.first`` to
+``SWEEP_CFG.last`` (0 to 20). Bin d stands for (d - 10) x 500 Hz and its carrier increment is
+(d - 10) x 7,457 modulo 2^24 (500 Hz is 7,456.5 steps of 2^-24 at 1.125 Msps). Every job has
+``job_nms`` = ``SWEEP_CFG.nms`` (1 to 3, at most ``CAPTURE_CFG.ms``). The sweep starts only when the
+result queue has a free entry for every enabled slot, so no result is ever dropped.
+
+Jobs go to the partitions in round-robin order, starting with partition 0 at each sweep. A job
+waits for its partition's ``job_ready``. Each partition holds a current and a next job, so its jobs
+run back to back. The sweep ends when every job's peak has been taken and every enabled slot's
+result pushed. ``IRQ_STATUS.done`` is then set and the sweep count increases by one (12 bits,
+wraps). With ``CTRL.continuous`` set, the next capture is armed at once.
+
+Partition ``corr_tile``
+-----------------------
+
+A partition searches one job at a time over all 1,022 half-chip phases with ``NUM_CORR`` (N)
+correlators, in P = ceil(1022 / N) passes per millisecond. At N = 48, P = 22. Pass k covers phases
+p = kN + i, i = 0 to N - 1. Each pass streams the 1,125 samples of one millisecond, one sample per
+cycle, and passes, milliseconds and jobs follow each other without idle cycles as long as samples
+arrive in time. One job takes P x 1,125 x ``job_nms`` cycles, 74,250 at N = 48 and 3 ms.
+
+Carrier wipe-off. A 24-bit phase accumulator starts at 0 at the first sample of every pass and
+adds ``job_freq`` after every sample, so sample s of the pass uses phase f = (s x job_freq) mod
+2^24 and octant o = f >> 21. With c = (2, 1, 0, -1, -2, -1, 0, 1)[o] and d = (0, 1, 2, 1, 0, -1,
+-2, -1)[o], the mixed sample is mI = I c + Q d and mQ = Q c - I d (multiplication by e^(-j 2 pi o /
+8), scaled by 2). Both fit 4 bits signed (-6 to 6).
+
+Code. The C/A code comes from a 9-stage shift register with G(X) = 1 + X^5 + X^9, all ones at
+the start, read at the 7th stage (the GLONASS Interface Control Document, edition 5.1, section
+3.3.1.3). Stage 1 takes the sum of stages 5 and 9, and the others shift up by one. Chip c[i], i = 0
+to 510, is the 7th stage before the i-th shift, so the code starts 1111111000. The half-chip
+sequence is g[h] = c[h >> 1], h = 0 to 1021. Sample s of a millisecond sits at half-chip
+n(s) = floor(1022 s / 1125), kept as a remainder that adds 1,022 per sample and wraps at 1,125.
+The replica for phase p at sample s is r = +1 when g[(n(s) - p) mod 1022] is 0 and -1 otherwise,
+so phase p is the delay of the received code in half-chips.
+
+Correlation. Each correlator holds 14-bit signed sums AI and AQ, cleared at the start of the pass,
+and adds r mI and r mQ every sample (a sign select and an add). After the last sample of the pass
+the magnitude is |AI| + |AQ| (at most 13,500).
+
+Sums. Each partition has two sum SRAMs (256 x 64 bits). Phase p lives at word p >> 2, bits
+16 (p mod 4) + 15 down to 16 (p mod 4). The job's magnitudes add into its sum SRAM: in the first
+millisecond the word is written without a read, and in later milliseconds it is read, added and
+written back (16-bit sums, at most 40,500 for 3 ms). Magnitudes of phases 1,022 and above are
+forced to zero, so phases 1,022 and 1,023 always hold zero. Words 256 and above (the last pass's
+tail at N = 48) are never accessed: the word count is 9 bits and the memory enable is low for
+them. Jobs alternate between the two SRAMs, and every pass's write-back carries its SRAM select and
+job, so the last pass of a job lands in that job's SRAM while the next job runs in the other.
+
+Max search. After the last write of a job, the partition reads that SRAM's 256 words and finds the
+largest sum over phases 0 to 1,021 (on equal values the lowest phase wins) and the sum of all
+1,022 values (26 bits). It offers ``pk_tag`` (the job's tag), ``pk_value``, ``pk_phase`` and
+``pk_sum`` with ``pk_valid`` until ``pk_ready``. A result is never dropped: while an offered result
+waits, the partition finishes its current job but starts no new max search, and it does not start
+a job whose SRAM still holds an untaken result.
+
+Peak selection and results
+--------------------------
+
+The peak unit takes one partition result per cycle, the lowest partition index first. For each
+slot it keeps the best result over its bins: the larger ``pk_value`` wins, and on equal values the
+lower bin wins, whatever the order of arrival. When all bins of a slot are in, it forms the result
+word and pushes it into the result queue (16 entries):
+
+==========  =========================================================
+bits        field
+==========  =========================================================
+63:60       slot index (0 to 13)
+59          detected: 16 x peak >= mean x ``DET_THRESH``
+58:54       Doppler bin of the best result
+53:44       code phase of the best result
+43:28       peak (``pk_value``)
+27:12       mean = ``pk_sum`` >> 10 of the best result
+11:0        sweep count (of the sweep that made the result)
+==========  =========================================================
+
+The queue drives the results link. ``res_valid`` and ``res_data`` come from registers, and a word
+is transferred at a ``clk`` edge where ``res_valid`` and ``res_ready`` are both high. Words leave
+in push order.
+
+Clocks, resets and modes
+------------------------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is asserted asynchronously at
+its pin and passes a two-flop synchronizer, whose output is registered once more, so the whole
+domain enters and leaves reset at one edge of its own clock. In scan mode (``scan_mode`` high) the
+pins drive the domains' resets directly. While the core is in reset, ``res_valid`` is low,
+``job_*``, ``smp_*`` and ``pk_*`` carry no transfers, and every APB access completes with
+``apb_pslverr`` high and read data 0. A word offered on the results link at the edge where the
+core reset takes effect counts as delivered only if ``res_ready`` was high at that edge.
+
+A core reset alone clears the core registers, the sample counts, the gain code (to 32), the
+thresholds, the queue and all partitions. It leaves the APB domain alone, except that an APB
+access in flight completes either with its data (if the acknowledge was seen) or with
+``apb_pslverr`` high. An APB reset alone clears the APB slave and ``irq``. A write in flight is
+then either done completely in the core or not at all, because the address, write flag and data
+registers of the crossing are not reset and are loaded only while the request and the synchronized
+acknowledge are both low.
+
+Minimum reset lengths: ``rst_n`` low for at least 12 ``clk`` cycles, which covers the synchronizer
+(3 edges) and 5 ``pclk`` cycles for the APB side to see the core reset; ``presetn`` low for at
+least 5 ``pclk`` cycles, which covers its synchronizer and 11 ``clk`` cycles for the core side to
+see the request drop. The first access after a reset ends may start at the next edge.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 40 ns, ``scan_en`` and
+``scan_mode`` are high, and the chains shift: eight on ``clk`` and one on ``pclk`` at the top, two
+of equal length in each partition. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
+``scan_en``.
