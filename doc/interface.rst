@@ -76,7 +76,7 @@ offset     register         access  fields (reset value)
 0x020      ``AGC_GAIN``     RW      5:0 manual gain (32); 13:8 current gain code (RO)
 0x024      ``AGC_LIMITS``   RW      11:0 low (300); 27:16 high (500)
 0x028      ``REQ_THRESH``   RW      15:0 fixed requantizer threshold (64)
-0x02C      ``DET_THRESH``   RW      7:0 detection threshold, 4 fractional bits (40)
+0x02C      ``DET_THRESH``   RW      7:0 detection threshold, 4 fractional bits (52)
 0x030      ``TIME_REF``     RO      31:0 millisecond count at the start of the last capture
 0x034      ``MS_COUNT``     RO      31:0 millisecond count now
 =========  ===============  ======  ===================================================================

@@ -116,7 +116,9 @@ Capture and sample buffers
 A write of ``CMD.start`` while the engine is idle arms a capture. The capture begins at the next
 millisecond boundary block b0 whose processing starts after the command is seen in the core
 domain, and stores blocks b0 to b0 + 1125 M - 1 for M = ``CAPTURE_CFG.ms`` (1 to 3). ``TIME_REF``
-takes the millisecond count of b0. The code phase of every result of the sweep counts from sample
+takes the millisecond count of b0. The requantizer thresholds adapt on every block from n = 0,
+whether it is captured or not. Buffer nibbles that a capture does not write keep their old
+contents, and no partition reads them. The code phase of every result of the sweep counts from sample
 n = 8 b0 + 7 at the ADC pins. A start while a capture or sweep is running is refused and sets
 ``IRQ_STATUS.refused``.
 
@@ -212,6 +214,12 @@ bits        field
 11:0        sweep count (of the sweep that made the result)
 ==========  =========================================================
 
+The reset value of ``DET_THRESH`` is 52 (3.25). On the model's noise-only scenes at 3 ms the
+peak-to-mean ratio of an empty slot reached 3.02 at most, so 52 gave no false alarm in 1,120 empty
+slots, while 40 flagged 40% of them. Shorter integration needs a higher threshold (about 60 at
+2 ms and 88 at 1 ms). Note that bin 10 (0 Hz) always mixes with gain 2 while other bins alternate
+between 2 and 1.41, so noise peaks favour bin 10 slightly.
+
 The queue drives the results link. ``res_valid`` and ``res_data`` come from registers, and a word
 is transferred at a ``clk`` edge where ``res_valid`` and ``res_ready`` are both high. Words leave
 in push order.
@@ -244,3 +252,75 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 40 ns, ``s
 ``scan_mode`` are high, and the chains shift: eight on ``clk`` and one on ``pclk`` at the top, two
 of equal length in each partition. Clock gates are ``sg13g2_slgcp_1`` with their test enable on
 ``scan_en``.
+
+Floorplan
+---------
+
+The die is a 1.5:1 rectangle of three columns. Samples enter at the south-west and results leave
+at the north-east, and every partition faces the centre column, which carries all north-south
+wiring of the top because the partitions block Metal1 to TopMetal1.
+
+=============  ===================  =====================  =================================================
+region         x (um)               y (um)                 contents
+=============  ===================  =====================  =================================================
+west column    0 to 1,100           0 to 350               ``u_adc`` at the south-west corner with a 20 um
+                                                           keep-out; capture and gain registers at the
+                                                           keep-out edge in front of its pins; AGC;
+                                                           channelizer
+                                    350 to 1,255           ``u_tile2``, mirrored about x
+                                    1,285 to 2,190         ``u_tile0``
+centre column  1,100 to 2,190       full height            ``u_sbuf0`` to ``u_sbuf6`` stacked with 40 um
+                                                           halos, in pairs facing a shared pin channel with
+                                                           their read registers; requantizer and write path
+                                                           at the south end; scheduler, read bus root, peak
+                                                           selection and register bus root at mid height
+east column    2,190 to 3,290       0 to 905               ``u_tile3``, rotated 180 degrees
+                                    935 to 1,840           ``u_tile1``, mirrored about y
+                                    1,840 to 2,190         APB slave, crossing, result queue, interrupt;
+                                                           APB, results and ``irq`` pins on the north edge
+=============  ===================  =====================  =================================================
+
+Channels between partitions are plain and 30 um wide. The two partitions of a column are mirrored
+against each other, so both pin groups meet at the channel between them, beside the hub. In the
+partition, ``u_sum0`` lies along the south edge and ``u_sum1`` along the north edge, both with
+their pins toward the logic between them.
+
+Sizes. Cell areas are planned as flops x 63.5 um2 (``sg13g2_sdfrbpq_1``) plus other cells x
+11 um2. The partition plan of 3,300 flops and 12,700 other cells gives 349,000 um2, and its two
+256x64 SRAMs take 186,400 um2, so 54% utilization needs a core of about 992,000 um2
+(1,100 x 905 um). The top plan of 5,000 flops and 9,300 other cells gives 420,000 um2, and its
+seven 512x64 SRAMs and the ADC macro take 1,137,000 um2. The four partitions and their channels
+take about 4.1 mm2, and the top region of about 3.1 mm2 is then near 50% full in a die of
+3,290 x 2,190 um.
+
+Layers and power. The partition routes signals on Metal1 to Metal5 and has its grid on Metal5
+and TopMetal1, with its supply pins on TopMetal1. The top routes signals up to TopMetal1 and has
+its grid on TopMetal1 and TopMetal2 only. The SRAMs' Metal4 supply stripes join the top's
+TopMetal2 straps by via stacks, so Metal5 stays free for signals over the stack. ``VDD`` and
+``VSS`` are fed at the TopMetal2 strap ends on the west and east edges. ``AVDD`` and ``AVSS`` run
+on TopMetal2 from the west edge to the macro, and the digital straps stop 20 um short of them.
+The static drop is shared out as 2% at the top (and 2% on ``AVDD``) plus 1% in the partition.
+
+Timing budgets
+--------------
+
+All figures are at the slow corner (1.08 V, 125 C) with 8.547 ns, 0.25 ns setup uncertainty and
+5% derate on cells and nets.
+
+======================================  ======================================================
+path                                    budget
+======================================  ======================================================
+``SMP_*`` pin to capture register       8.547 - 5.55 x 1.05 - 0.25 - setup, about 2.2 ns, so
+                                        the capture register sits at the keep-out edge
+gain register to ``GAIN`` pin           8.547 - 5.55 - 0.25 - clock-to-out, about 2.3 ns, so
+                                        the gain register sits beside the pins
+512x64 ``A_DOUT`` to read register      clock-to-out 6.42 to 6.56 ns leaves about 1.2 ns
+256x64 ``A_DOUT`` to register           clock-to-out 5.15 to 5.29 ns leaves about 2.6 ns
+``res_ready`` to output registers       3.4 ns outside leaves about 4.6 ns
+``res_valid``, ``res_data``             valid 3.85 ns before the capturing edge
+``apb_*``                               9 ns outside each way at 20 ns
+clock domain crossings, resets          ``set_max_delay`` 8.5 ns, hold not checked
+======================================  ======================================================
+
+SRAM read data therefore goes straight into a register bank at the macro pins, and muxing starts
+a cycle later.

@@ -1,0 +1,56 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in writing it. They
+worked concrete cases through it and reported only faults that they could show. A second reading of
+the plan added cases D1 to D4. Each fault below was fixed in the plan before the RTL was written,
+and each row names the test or run that covers it.
+
+========  ========  ==========================================================  ==========================================================  ===========================================
+id        severity  failing case                                                fix                                                         covered by
+========  ========  ==========================================================  ==========================================================  ===========================================
+R1        high      A request carried only the word index, so a partition that  Every request carries slot and word from the job it         partition bench run ``test=slots``; top
+                    accepted a job of another slot as its next job was served   belongs to; at most one request in 4 cycles and two         bench run ``test=slots``
+                    the wrong slot for the rest of its current job. A second    outstanding, so data returns within 8 cycles.
+                    request in one 4-cycle frame returned after 11 cycles.
+R2        high      Decimation by 8 with 16 branches leaves a factor            The branch sums are rotated by 8 on odd blocks, in the      model self-test (rotation); top bench runs
+                    (-1)^(kb) on bin k, so the seven odd slots came out         specification and the model.                                ``test=workload`` and ``test=slots``
+                    562.5 kHz away and could never be detected.                                                                             against the scene's truth on odd and even
+                                                                                                                                            slots
+R3        medium    A register on ``res_ready`` made the queue learn of a       ``res_ready`` drives the load enable of the ``res_valid``   top bench run ``test=link``
+                    transfer a cycle late, so a word was taken twice or lost.   and ``res_data`` registers directly; the 3.4 ns input
+                                                                                delay leaves about 4.6 ns inside.
+R4        medium    At 48 correlators the last pass covers words 252 to 263,    9-bit word count with the memory enable low for words 256   partition bench run ``test=edges``; gate
+                    so an 8-bit count wrapped onto phases 0 to 31, and the      and up; phases 1,022 and 1,023 hold zero; the max search    simulation from all ones; parameterized
+                    never-written phases 1,022 and 1,023 gave a false peak.     skips them.                                                 partition simulation at 32, 44, 60 and 64
+R5        medium    The last pass of job J writes back after job J+1 has        Dump entries carry their SRAM select and job; the max       partition bench run ``test=edges``
+                    started, so a swap at the job boundary sent its tail to     search starts after the job's final write.
+                    the other SRAM, and the max search fought the write-back.
+R6        medium    With a next-job register, two acceptances a few cycles      Job time is measured between successive peak results of     top bench run ``test=workload``
+                    apart measured nothing; a fixed bound of 75,000 also failed one partition with jobs back to back, every interval         (``FIGURE job_cycles``), goal
+                    at 44 correlators.                                          printed; the goal is bounded on both sides.                 ``bench_job_cycles``
+R7        medium    An asynchronous core reset just before an edge cleared      The whole core domain takes a registered reset that         top bench run ``test=resets``
+                    ``res_valid`` and the data mid-cycle, so a receiver could   asserts and releases at a ``clk`` edge; a word counts as
+                    take a torn word.                                           delivered only if ``res_ready`` was high at that edge.
+R8        high      All north-south wiring of the top crosses the centre        Wider centre column with 40 um halos, one OR-chained read   top global route, congestion map in runs/
+                    column, and demand through one SRAM row exceeded its        bus, a 20-wire write bus, hub at mid height.
+                    usable tracks.
+R9        medium    Unit tables summed short of the partition's real size, and  Areas re-planned as flops x 63.5 um2 plus other cells x     trial synthesis, cells per unit against
+                    register-heavy units could not fit their area.              11 um2; outline re-derived from measured areas.             the plan (runs/)
+R10       medium    Metal5 straps over the top's SRAMs broke the top's power    SRAM Metal4 stripes join TopMetal2 straps by via stacks;    ``scripts/check_floorplan.tcl``; signoff
+                    layers and took the only horizontal signal layer over the   no Metal5 power at the top.                                 grid check
+                    stack.
+D1        high      The code phase counted from a capture start that no port    Captures start only on millisecond boundaries of a count    top bench run ``test=timeref``
+                    or register revealed, so two sweeps reported the same       cleared by the core reset; ``TIME_REF`` gives the
+                    satellite at unrelated phases.                              boundary, and the specification fixes the reference
+                                                                                sample at the ADC pins.
+D2        medium    A reset of one domain cleared the crossing's address and    The crossing's address, write flag and data registers are   top bench run ``test=resets``; signoff
+                    data while the other domain still used them, so a read      not reset and load only while request and synchronized      crossings
+                    could complete with data 0 and no error, and a write could  acknowledge are low; the outcome of an interrupted access
+                    hit a wrong register.                                       is specified.
+D3        medium    Only the link registers took the reset synchronously; the   The core reset also asserts at a ``clk`` edge for the       top bench run ``test=resets``
+                    queue behind them cleared asynchronously and could feed     whole core domain.
+                    them a torn word.
+D4        medium    The ADC Liberty gave one clock-to-out for setup and hold,   A minimum clock-to-out arc of 0 ns stands beside the        ``scripts/check_adc_views.py``; hold at the
+                    so the sample-bus hold check was meaningless.               5.55 ns maximum until the analog team gives a figure.       fast corner in signoff timing
+========  ========  ==========================================================  ==========================================================  ===========================================
