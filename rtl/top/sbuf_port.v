@@ -1,0 +1,86 @@
+module sbuf_port #(
+    parameter INDEX = 0
+) (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        scan_en,
+    input  wire        read_issue,
+    input  wire [2:0]  read_macro,
+    input  wire [8:0]  read_word,
+    input  wire        write_valid,
+    input  wire [2:0]  write_macro,
+    input  wire [8:0]  write_word,
+    input  wire [3:0]  write_nibble,
+    input  wire [3:0]  write_index,
+    output reg         sram_read,
+    output reg         sram_write,
+    output reg  [8:0]  sram_address,
+    output reg  [3:0]  sram_nibble,
+    output reg  [3:0]  sram_index,
+    input  wire [63:0] sram_data,
+    input  wire [63:0] chain_in,
+    output wire [63:0] chain_out
+);
+
+  wire write_select;
+  wire read_select;
+  reg  read_pending;
+  reg  holding;
+  wire read_clk;
+  reg  [63:0] read_data;
+
+  // macro select, a capture write wins over a read
+  assign write_select = write_valid && (write_macro == INDEX);
+  assign read_select = read_issue && (read_macro == INDEX) && !write_select;
+
+  // registers at the macro pins
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_read <= 1'b0;
+      sram_write <= 1'b0;
+      sram_address <= 9'd0;
+      sram_nibble <= 4'd0;
+      sram_index <= 4'd0;
+    end else begin
+      sram_read <= read_select;
+      sram_write <= write_select;
+      if (write_select) begin
+        sram_address <= write_word;
+        sram_nibble <= write_nibble;
+        sram_index <= write_index;
+      end else if (read_select) begin
+        sram_address <= read_word;
+      end
+    end
+  end
+
+  // read register bank
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      holding <= 1'b0;
+    end else begin
+      read_pending <= sram_read;
+      holding <= read_pending;
+    end
+  end
+
+  clock_gate u_read_gate (
+      .clk        (clk),
+      .enable     (read_pending | holding),
+      .test_enable(scan_en),
+      .gated_clk  (read_clk)
+  );
+
+  // the bank clears to zero in the cycle after its data, so the bus can be a plain or
+  always @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_data <= 64'd0;
+    end else begin
+      read_data <= sram_data & {64{read_pending}};
+    end
+  end
+
+  assign chain_out = chain_in | read_data;
+
+endmodule
