@@ -48,7 +48,7 @@ selection and results).
 APB
 ~~~
 
-APB3 with wait states. Every access takes at least 6 ``pclk`` cycles, because the request and the
+APB3 with wait states. Every access, error completions included, takes at least 6 ``pclk`` cycles, because the request and the
 acknowledge each pass a two-flop synchronizer. Accesses to addresses that are not in the register
 map, writes to read-only registers and every access while the core is in reset complete with
 ``apb_pslverr`` high, read data 0 and no effect. A write takes effect in the core before

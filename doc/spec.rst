@@ -45,7 +45,7 @@ The AGC counts outer codes over windows of 1,024 samples (n mod 1024 = 0 to 1023
 is an outer code when its two top bits differ (values -8 to -5 and 4 to 7). Both I and Q are
 counted, so a window holds 0 to 2,048 outer codes. At the end of each window the count *c* is
 compared with ``AGC_LIMITS``: the gain code decreases by one when c > high and increases by one
-when c < low, and it stays within 0 to 63. In manual mode (``CTRL.agc_manual``) the gain code is
+when c < low (the decrease wins if both hold), and it stays within 0 to 63. In manual mode (``CTRL.agc_manual``) the gain code is
 ``AGC_GAIN.manual`` and the window count still runs. The gain code resets to 32.
 
 The gain code reaches the macro pin ``GAIN`` at the third ``clk`` edge after the edge that
@@ -119,8 +119,11 @@ domain, and stores blocks b0 to b0 + 1125 M - 1 for M = ``CAPTURE_CFG.ms`` (1 to
 takes the millisecond count of b0. The requantizer thresholds adapt on every block from n = 0,
 whether it is captured or not. Buffer nibbles that a capture does not write keep their old
 contents, and no partition reads them. The code phase of every result of the sweep counts from sample
-n = 8 b0 + 7 at the ADC pins. A start while a capture or sweep is running is refused and sets
-``IRQ_STATUS.refused``.
+n = 8 b0 + 7 at the ADC pins. The core arms two cycles after it takes the ``CMD`` write, and b0
+is the first boundary block whose first slot nibble reaches the write path after that. A start is
+refused, and sets ``IRQ_STATUS.refused``, while a capture is armed or running, while a sweep runs,
+and when ``SWEEP_CFG.last`` is below ``first`` or above 20. A ``SWEEP_CFG.nms`` above
+``CAPTURE_CFG.ms`` is clamped to it.
 
 Slot sample j of the capture (j = 0 to 1125 M - 1) belongs to millisecond m = j div 1125 and
 sample s = j mod 1125. It is stored in buffer i = slot div 2, at word 256 (slot mod 2) + 71 m +
@@ -148,7 +151,10 @@ Jobs go to the partitions in round-robin order, starting with partition 0 at eac
 waits for its partition's ``job_ready``. Each partition holds a current and a next job, so its jobs
 run back to back. The sweep ends when every job's peak has been taken and every enabled slot's
 result pushed. ``IRQ_STATUS.done`` is then set and the sweep count increases by one (12 bits,
-wraps). With ``CTRL.continuous`` set, the next capture is armed at once.
+wraps). The words of a sweep carry its count before the increase, so the first sweep after reset
+reports 0. With ``CTRL.continuous`` set, the next capture is armed at once, with the configuration
+read again and checked as for a start; a failed check sets ``refused`` and leaves the engine idle.
+An empty slot mask runs the capture and ends the sweep at once, with no result.
 
 Partition ``corr_tile``
 -----------------------
@@ -190,9 +196,11 @@ job, so the last pass of a job lands in that job's SRAM while the next job runs 
 Max search. After the last write of a job, the partition reads that SRAM's 256 words and finds the
 largest sum over phases 0 to 1,021 (on equal values the lowest phase wins) and the sum of all
 1,022 values (26 bits). It offers ``pk_tag`` (the job's tag), ``pk_value``, ``pk_phase`` and
-``pk_sum`` with ``pk_valid`` until ``pk_ready``. A result is never dropped: while an offered result
+``pk_sum`` with ``pk_valid`` until ``pk_ready``, and they hold while ``pk_valid`` waits. While
+``pk_valid`` is low they show the running search and carry no meaning. A result is never dropped: while an offered result
 waits, the partition finishes its current job but starts no new max search, and it does not start
-a job whose SRAM still holds an untaken result.
+a job whose SRAM still holds an untaken result. Late samples stall every stage, and no sample is
+lost. After reset the first job uses ``u_sum0``.
 
 Peak selection and results
 --------------------------
@@ -200,7 +208,8 @@ Peak selection and results
 The peak unit takes one partition result per cycle, the lowest partition index first. For each
 slot it keeps the best result over its bins: the larger ``pk_value`` wins, and on equal values the
 lower bin wins, whatever the order of arrival. When all bins of a slot are in, it forms the result
-word and pushes it into the result queue (16 entries):
+word and pushes it into the result queue (15 stored words and the output register make 16
+entries). Slots completed together are pushed lowest slot first. The word is:
 
 ==========  =========================================================
 bits        field
