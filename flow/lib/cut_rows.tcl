@@ -1,0 +1,3 @@
+# rows inside a macro's halo are removed, so that no cell is placed there
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+cut_rows -halo_width_x $halo_x -halo_width_y $halo_y

@@ -1,0 +1,64 @@
+export DESIGN_NAME = melaka_acq
+export DESIGN_NICKNAME = melaka_acq
+export PLATFORM = ihp-sg13g2
+
+# design: the partition and the adc are macros here, so their rtl stays out
+export VERILOG_FILES ?= $(sort $(filter-out rtl/lib/sum_sram.v,$(wildcard rtl/lib/*.v)) $(wildcard rtl/top/*.v))
+export SDC_FILE = flow/melaka_acq/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export BLOCK_SDC = constraints/melaka_acq_func.sdc
+
+# macros
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SBUF_SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
+TILE_BUILT = build/corr_tile/results/ihp-sg13g2/corr_tile/base
+TILE_DIR ?= $(if $(wildcard $(TILE_BUILT)/corr_tile.lef),$(TILE_BUILT),build/melaka_acq/tile_placeholder)
+export TILE_LEF = $(TILE_DIR)/corr_tile.lef
+export ADC_LEF = views/fe_adc.lef
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SBUF_SRAM).lef $(ADC_LEF) $(TILE_LEF)
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SBUF_SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SBUF_SRAM)_slow_1p08V_125C.lib views/fe_adc_slow.lib $(TILE_DIR)/corr_tile_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SBUF_SRAM)_fast_1p32V_m55C.lib views/fe_adc_fast.lib $(TILE_DIR)/corr_tile_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SBUF_SRAM)_typ_1p20V_25C.lib views/fe_adc_typ.lib $(TILE_DIR)/corr_tile_typ.lib
+
+# timing is repaired at the slow and the fast corner; synthesis maps at the slow one
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_SCRIPT = flow/lib/synth.tcl
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8547
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan: two partitions a column, the centre column between, a 350 um band under the west pair
+export DIE_AREA := $(shell $(PYTHON_EXE) flow/melaka_acq/outline.py $(TILE_LEF))
+export CORE_AREA := $(DIE_AREA)
+export MAKE_TRACKS = flow/lib/tracks.tcl
+export FASTROUTE_TCL = flow/lib/layers.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export PIN_LAYER = Metal4
+export MACRO_PLACEMENT_TCL = flow/melaka_acq/floorplan.tcl
+export IO_CONSTRAINTS = flow/melaka_acq/pins.tcl
+export MACRO_PLACE_HALO = 20 20
+export TAPCELL_TCL = flow/lib/cut_rows.tcl
+export PDN_TCL = flow/melaka_acq/pdn.tcl
+export POST_PDN_TCL = flow/melaka_acq/supply_pins.tcl
+
+# placement
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.60
+
+# clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
