@@ -71,13 +71,22 @@
       "tb/melaka_acq_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/scene_a",
+      "tests/cases/top_workload",
+      "tests/cases/top_slots",
+      "tests/cases/top_link",
+      "tests/cases/top_resets",
+      "tests/cases/top_regs",
+      "tests/cases/top_modes"
+    ],
     "plusargs": [
-      "+test=workload",
+      "+test=workload +agc_edge=12",
       "+test=slots",
-      "+test=link",
+      "+test=link +adc_scale=64 +agc_edge=12",
       "+test=resets",
-      "+test=regs"
+      "+test=regs +scene=tests/cases/top_regs/adc.hex +agc_edge=12",
+      "+test=modes +adc_scale=64"
     ]
   },
   "spec": "doc/spec.rst",

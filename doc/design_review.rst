@@ -40,7 +40,7 @@ R9        medium    Unit tables summed short of the partition's real size, and  
 R10       medium    Metal5 straps over the top's SRAMs broke the top's power    SRAM Metal4 stripes join TopMetal2 straps by via stacks;    ``scripts/check_floorplan.tcl``; signoff
                     layers and took the only horizontal signal layer over the   no Metal5 power at the top.                                 grid check
                     stack.
-D1        high      The code phase counted from a capture start that no port    Captures start only on millisecond boundaries of a count    top bench run ``test=timeref``
+D1        high      The code phase counted from a capture start that no port    Captures start only on millisecond boundaries of a count    top bench run ``test=resets`` (phases checked against the reference after each reset)
                     or register revealed, so two sweeps reported the same       cleared by the core reset; ``TIME_REF`` gives the
                     satellite at unrelated phases.                              boundary, and the specification fixes the reference
                                                                                 sample at the ADC pins.

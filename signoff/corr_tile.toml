@@ -9,7 +9,7 @@ sdc = ["constraints/corr_tile_func.sdc"]
 name = "shift"
 sdc = ["constraints/corr_tile_shift.sdc"]
 
-# partition port budgets: the top launches and captures at registers beside the pin group
+# the top launches and captures every port at registers beside the pin group
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -30,6 +30,12 @@ module melaka_acq_tb;
     localparam integer FIRST_EDGE = 12;
     localparam integer CORE_RESET_CYCLES = 12;
     localparam integer APB_RESET_CYCLES = 5;
+    localparam integer READY_LOW = 0;
+    localparam integer READY_HIGH = 1;
+    localparam integer READY_TOGGLE = 2;
+    localparam integer READY_RANDOM = 3;
+    localparam integer READY_BURSTS = 4;
+    localparam integer READY_ONE = 5;
     localparam real APB_DRIVE = 2.0;
     localparam real PCLK_PERIOD = 20.0;
     localparam real WATCHDOG_NS = 10.0e6;
@@ -81,28 +87,26 @@ module melaka_acq_tb;
     string test;
     string step;
     real period_ns;
-    integer errors;
-    integer clk_count;
-    integer pclk_count;
+    integer errors = 0;
+    integer clk_count = 0;
     integer core_k0;
     integer agc_edge;
 
     reg [31:0] plan [0:PLAN_DEPTH-1];
     reg [63:0] expected [0:MAX_WORDS-1];
     integer word_sweep [0:MAX_WORDS-1];
-    integer take_edge [0:MAX_WORDS-1];
     integer slot_edge [0:15];
     integer sweeps;
     integer total_words;
-    integer word_next;
+    integer word_next = 0;
     event word_taken;
-    integer word_limit;
-    integer ready_mode;
-    integer output_checks;
-    integer held_valid;
+    integer word_limit = 0;
+    integer ready_mode = READY_LOW;
+    integer output_checks = 0;
+    integer held_valid = 0;
     reg [63:0] held_data;
-    reg [3:0] core_reset_history;
-    reg [1:0] apb_reset_history;
+    reg [3:0] core_reset_history = 4'hF;
+    reg [1:0] apb_reset_history = 2'b11;
     realtime last_clk_rise;
 
     // failures
@@ -154,18 +158,9 @@ module melaka_acq_tb;
         end
     end
 
-    initial begin
-        clk_count = 0;
-        pclk_count = 0;
-    end
-
     always @(posedge clk) begin
         clk_count <= clk_count + 1;
         last_clk_rise = $realtime;
-    end
-
-    always @(posedge pclk) begin
-        pclk_count <= pclk_count + 1;
     end
 
     initial begin : watchdog
@@ -251,7 +246,9 @@ module melaka_acq_tb;
         string folder;
         integer q;
         integer w;
-        folder = {"tests/cases/top_", test};
+        if (!$value$plusargs("cases=%s", folder))
+            folder = "tests/cases";
+        folder = {folder, "/top_", test};
         $readmemh({folder, "/plan.hex"}, plan);
         sweeps = plan[0];
         total_words = plan[2];
@@ -262,26 +259,25 @@ module melaka_acq_tb;
         for (q = 0; q < sweeps; q = q + 1)
             for (w = sweep_first_word(q); w < sweep_end_word(q); w = w + 1)
                 word_sweep[w] = q;
-        for (w = 0; w < MAX_WORDS; w = w + 1)
-            take_edge[w] = -1;
         word_next = 0;
         word_limit = 0;
     endtask
 
     // results link receiver
 
+    // res_ready changes only here, at clk edges, so the bench never races the link registers
     always @(posedge clk) begin : ready_driver
         case (ready_mode)
-            0: res_ready <= 1'b0;
-            6: begin
+            READY_LOW: res_ready <= 1'b0;
+            READY_HIGH: res_ready <= 1'b1;
+            READY_TOGGLE: res_ready <= ~res_ready;
+            READY_RANDOM: res_ready <= $urandom_range(1, 0);
+            READY_BURSTS: res_ready <= ($urandom_range(7, 0) < 6) ? res_ready : ~res_ready;
+            READY_ONE: begin
                 res_ready <= 1'b1;
-                ready_mode = 7;
+                ready_mode = READY_LOW;
             end
-            7: res_ready <= 1'b0;
-            1: res_ready <= 1'b1;
-            2: res_ready <= ~res_ready;
-            3: res_ready <= $urandom_range(1, 0);
-            default: res_ready <= ($urandom_range(7, 0) < 6) ? res_ready : ~res_ready;
+            default: res_ready <= 1'b0;
         endcase
     end
 
@@ -320,7 +316,6 @@ module melaka_acq_tb;
                                word_next, word_sweep[word_next], word, expected[word_next]));
             else
                 check_truth(word_next, word);
-            take_edge[word_next] = clk_count;
             slot_edge[word[63:60]] = clk_count;
             word_next = word_next + 1;
             -> word_taken;
@@ -347,11 +342,11 @@ module melaka_acq_tb;
             fail("res_valid or res_data changed between clk edges");
     end
 
-    // apb monitor
-
+    // apb monitor; at the edge where an APB reset takes effect the master is already idle, so the slave is not judged
     always @(posedge pclk) begin : apb_monitor
         if (output_checks != 0) begin
-            if (!(apb_psel && apb_penable && apb_pready && !apb_pwrite && !apb_pslverr) && apb_prdata != 32'd0)
+            if (!(!presetn && apb_reset_history[0] == 1'b0) &&
+                !(apb_psel && apb_penable && apb_pready && !apb_pwrite && !apb_pslverr) && apb_prdata != 32'd0)
                 fail($sformatf("apb_prdata %08h outside a read that completes without error", apb_prdata));
             if (apb_reset_history != 2'd0 && irq)
                 fail("irq high while the APB domain is in reset");
@@ -514,7 +509,7 @@ module melaka_acq_tb;
         apb_pwrite = 1'b0;
         apb_paddr = 12'd0;
         apb_pwdata = 32'd0;
-        ready_mode = 0;
+        ready_mode = READY_LOW;
         res_ready = 1'b0;
         scan_en = 1'b0;
         scan_mode = 1'b0;
@@ -586,6 +581,7 @@ module melaka_acq_tb;
     task automatic wait_done(input integer sweep, input bit running_after);
         reg [31:0] status;
         wait_irq(plan_field(sweep, 8) + 100000, $sformatf("sweep %0d done", sweep));
+        note($sformatf("sweep %0d done, %0d edges after the planned end", sweep, clk_count - plan_field(sweep, 8)));
         apb_expect(REG_IRQ_STATUS, 32'h2, 32'h2);
         apb_write(REG_IRQ_STATUS, 32'h2);
         apb_expect(REG_IRQ_STATUS, 32'h0, 32'h2);
@@ -631,7 +627,7 @@ module melaka_acq_tb;
     task automatic run_workload;
         reg [31:0] id;
         integer slot;
-        ready_mode = 1;
+        ready_mode = READY_HIGH;
         start_sweep(0, 1'b1);
         apb_read(REG_ID, id);
         $display("FIGURE correlators %0d", id[7:0]);
@@ -649,11 +645,11 @@ module melaka_acq_tb;
 
     // jobs of three slots alternate on every partition; the last word meets a core reset
     task automatic run_slots;
-        ready_mode = 0;
+        ready_mode = READY_LOW;
         start_sweep(0, 1'b1);
         wait_done(0, 1'b0);
         apb_expect(REG_STATUS, 3 << 4, 32'h1F0);
-        ready_mode = 1;
+        ready_mode = READY_HIGH;
         reset_in_transfer(0, 2, period_ns / 2.0);
         if (word_next < 2)
             fail("words of slots with satellites lost");
@@ -664,7 +660,7 @@ module melaka_acq_tb;
     task automatic run_link;
         reg [31:0] status;
         integer b0;
-        ready_mode = 0;
+        ready_mode = READY_LOW;
 
         // 14 words wait in the queue
         start_sweep(0, 1'b1);
@@ -686,14 +682,14 @@ module melaka_acq_tb;
             fail("words taken while res_ready was low");
 
         // one word leaves, the sweep runs and fills the queue
-        ready_mode = 6;
+        ready_mode = READY_ONE;
         wait_word_count(1);
         wait_done(1, 1'b0);
         apb_expect(REG_STATUS, 16 << 4, 32'h1F0);
 
         // drain with res_ready toggling, an APB reset alone in the middle, then random patterns
         step = "draining the full queue";
-        ready_mode = 2;
+        ready_mode = READY_TOGGLE;
         wait_word_count(5);
         #(7.3);
         pulse_apb_reset();
@@ -701,9 +697,9 @@ module melaka_acq_tb;
         apb_expect(REG_IRQ_ENABLE, 32'h2, 32'hFFFF_FFFF);
         apb_expect(REG_SWEEP_CFG, plan_field(1, 4), 32'hFFFF_FFFF);
         wait_word_count(9);
-        ready_mode = 3;
+        ready_mode = READY_RANDOM;
         wait_word_count(13);
-        ready_mode = 4;
+        ready_mode = READY_BURSTS;
         wait_words_taken(total_words, clk_count + 20000);
         check_all_words();
         apb_expect(REG_STATUS, 32'h0, 32'h1F7);
@@ -713,6 +709,27 @@ module melaka_acq_tb;
         step = "gain limit";
         wait_edge(window_end_edge(33) + 100);
         apb_expect(REG_AGC_GAIN, 32'h0000, 32'h3F00);
+    endtask
+
+    // manual gain and a fixed requantizer threshold from the first block on
+    task automatic run_modes;
+        reg [31:0] data;
+        step = "modes";
+        apb_write(REG_AGC_GAIN, plan_field(0, 13));
+        apb_write(REG_REQ_THRESH, plan_field(0, 12));
+        apb_write(REG_CTRL, plan_field(0, 11));
+        if (clk_count > block_edge(0))
+            fail("modes set after the first block");
+        ready_mode = READY_HIGH;
+        start_sweep(0, 1'b0);
+        apb_expect(REG_CTRL, plan_field(0, 11), 32'hFFFF_FFFF);
+        apb_expect(REG_REQ_THRESH, plan_field(0, 12), 32'hFFFF_FFFF);
+        wait_done(0, 1'b0);
+        wait_words_taken(total_words, clk_count + 20000);
+        check_all_words();
+        apb_read(REG_AGC_GAIN, data);
+        if (data[13:8] != plan_field(0, 13) || data[5:0] != plan_field(0, 13))
+            fail($sformatf("AGC_GAIN %08h in manual mode", data));
     endtask
 
     // a reset of either domain in each cycle of an APB write or read
@@ -771,11 +788,11 @@ module melaka_acq_tb;
 
         // core resets while result words move: just after an edge with res_ready toggling, and just before one
         for (q = 0; q < sweeps; q = q + 1) begin
-            ready_mode = 0;
+            ready_mode = READY_LOW;
             start_sweep(q, 1'b1);
             wait_done(q, 1'b0);
             apb_expect(REG_STATUS, plan_field(q, 7) << 4, 32'h1F0);
-            ready_mode = (q == 0) ? 2 : 4;
+            ready_mode = (q == 0) ? READY_TOGGLE : READY_BURSTS;
             reset_in_transfer(q, q + 1, (q == 0) ? 0.3 : period_ns - 0.3);
             if (q + 1 < sweeps) begin
                 release_core_reset(plan_field(q + 1, 0));
@@ -784,7 +801,7 @@ module melaka_acq_tb;
         end
         end_core_reset();
         check_reset_registers(1'b1);
-        ready_mode = 1;
+        ready_mode = READY_HIGH;
 
         for (cycle = 0; cycle < 9; cycle = cycle + 1) begin
             reset_during_access(1'b1, 1'b1, cycle);
@@ -906,25 +923,27 @@ module melaka_acq_tb;
         apb_write(REG_IRQ_ENABLE, 32'h4);
         apb_write(REG_SWEEP_CFG, 32'h4305_0001);
         apb_write(REG_CMD, 32'h1);
+        wait_pclk(4);
+        #(1.0);
+        if (!irq)
+            fail("irq still low 4 pclk cycles after a refused start");
         apb_expect(REG_STATUS, 32'h0, 32'h7);
         apb_expect(REG_IRQ_STATUS, 32'h4, 32'h7);
-        wait_pclk(6);
-        if (!irq)
-            fail("irq low with IRQ_STATUS.refused set and enabled");
         apb_write(REG_IRQ_STATUS, 32'h3);
         apb_expect(REG_IRQ_STATUS, 32'h4, 32'h7);
         apb_write(REG_IRQ_STATUS, 32'h4);
-        apb_expect(REG_IRQ_STATUS, 32'h0, 32'h7);
-        wait_pclk(6);
+        wait_pclk(4);
+        #(1.0);
         if (irq)
-            fail("irq high after IRQ_STATUS.refused was cleared");
+            fail("irq still high 4 pclk cycles after IRQ_STATUS.refused was cleared");
+        apb_expect(REG_IRQ_STATUS, 32'h0, 32'h7);
         apb_write(REG_SWEEP_CFG, 32'h5500_0001);
         apb_write(REG_CMD, 32'h1);
         apb_expect(REG_IRQ_STATUS, 32'h4, 32'h7);
         apb_write(REG_IRQ_STATUS, 32'h4);
 
         // continuous sweeps; starts during capture and sweep are refused
-        ready_mode = 1;
+        ready_mode = READY_HIGH;
         apb_write(REG_CTRL, 32'h5);
         start_sweep(0, 1'b0);
         b0 = plan_field(0, 2);
@@ -970,6 +989,15 @@ module melaka_acq_tb;
         step = "gain limit";
         wait_edge(window_end_edge(33) + 100);
         apb_expect(REG_AGC_GAIN, 32'h3F00, 32'h3F00);
+
+        // start and stop in one write while idle arm one sweep and clear continuous
+        step = "start and stop while idle";
+        apb_write(REG_IRQ_STATUS, 32'h4);
+        apb_write(REG_CTRL, 32'h5);
+        apb_write(REG_CMD, 32'h3);
+        apb_expect(REG_CTRL, 32'h4, 32'hFFFF_FFFF);
+        apb_expect(REG_STATUS, 32'h1, 32'h1);
+        apb_expect(REG_IRQ_STATUS, 32'h0, 32'h4);
     endtask
 
     initial begin : main
@@ -994,6 +1022,8 @@ module melaka_acq_tb;
             run_resets();
         else if (test == "regs")
             run_regs();
+        else if (test == "modes")
+            run_modes();
         else
             fail($sformatf("unknown test=%s", test));
         wait_clk(20);

@@ -9,7 +9,6 @@ Usage: tests/gen_top_cases.py [--only TEST]
 """
 
 import argparse
-import math
 import os
 import random
 import re
@@ -27,11 +26,9 @@ BLOCKS_PER_MS = 1125
 NUM_CORR = 48
 PASSES = -(-1022 // NUM_CORR)
 RECORD = 32
-HEADER = 8
 FIRST_EDGE = 12
 
-# bench timing that the schedule relies on
-ISSUE_BLOCK = 150
+# bench timing that the schedule relies on: a start is late within 40 blocks of its boundary
 LATE_BLOCK = 40
 SWEEP_OVERHEAD = 3000
 RESET_GAP = 8000
@@ -70,21 +67,23 @@ def next_boundary(edge_release, edge, margin_blocks):
     return b0
 
 
-def run_model(scene, edge_release, sweep, count):
+def run_model(scene, edge_release, sweep, count, modes):
     command = [sys.executable, MODEL, "expected", "--scene", scene,
                "--edge-release", str(edge_release), "--arm-block", str(sweep["b0"]),
                "--capture-ms", str(sweep["ms"]), "--slots", hex(sweep["slots"]),
                "--first", str(sweep["first"]), "--last", str(sweep["last"]),
                "--nms", str(sweep["nms"]), "--det-thresh", str(sweep["det"]),
                "--sweep-count", str(count)]
+    if modes["ctrl"] & 2:
+        command += ["--agc-manual", str(modes["gain"])]
+    if not modes["ctrl"] & 4:
+        command += ["--req-fixed", str(modes["threshold"])]
     output = subprocess.run(command, cwd=ROOT, check=True, capture_output=True, text=True).stdout
     words = [int(line, 16) for line in output.split()]
     return words, " ".join(["python3"] + command[1:])
 
 
-def predict(scene, edge_release, b0):
-    if scene.endswith(os.path.join("top_regs", "adc.hex")):
-        return {}
+def predict(edge_release, b0):
     reference = first_counted(edge_release) + 8 * b0 + 7
     command = [sys.executable, SCENE_TOOL, "predict", "--scene", SCENE, "--reference", str(reference)]
     output = subprocess.run(command, cwd=ROOT, check=True, capture_output=True, text=True).stdout
@@ -97,9 +96,8 @@ def predict(scene, edge_release, b0):
     return found
 
 
-def truth_entries(scene, edge_release, sweep):
+def truth_entries(satellites, sweep):
     """Per slot: bit 31 check a satellite (bin [20:16], phase [9:0]), bit 30 check an empty slot."""
-    satellites = predict(scene, edge_release, sweep["b0"])
     entries = [0] * 14
     for slot in range(14):
         if not sweep["slots"] >> slot & 1:
@@ -133,10 +131,10 @@ def sweep(slots, first, last, nms, ms, det=40, start="command", b0=None):
     return dict(slots=slots, first=first, last=last, nms=nms, ms=ms, det=det, start=start, b0=b0)
 
 
-def loud_scene(path, scale):
-    path = os.path.join(path, "loud_scene_a.hex")
+def loud_scene(folder, scale):
     """scene_a times the bench's +adc_scale, clipped to 12 bits: every clipped sample saturates the
     ADC code at any gain, so the model sees exactly what the scaled macro model delivers."""
+    path = os.path.join(folder, "loud_scene_a.hex")
     lines = []
     with open(os.path.join(ROOT, SCENE, "adc.hex")) as handle:
         for line in handle:
@@ -175,6 +173,9 @@ RUNS = {
         (FIRST_EDGE, [sweep(slot_mask(0, 1, 8, 10), 5, 5, 1, 1, det=72)]),
         (None, [sweep(slot_mask(2, 3, 11, 13), 8, 8, 1, 1, det=72)]),
     ]),
+    "modes": dict(scene="loud", scale=64, ctrl=0x2, threshold=48, gain=32, epochs=[
+        (FIRST_EDGE, [sweep(slot_mask(0, 13), 2, 4, 1, 1, det=72, b0=BLOCKS_PER_MS)]),
+    ]),
     "regs": dict(scene="quiet", epochs=[
         (FIRST_EDGE, [sweep(slot_mask(4, 5), 14, 14, 1, 1, det=72, b0=BLOCKS_PER_MS),
                       sweep(slot_mask(4, 5), 14, 14, 1, 1, det=72, start="continuous")]),
@@ -184,16 +185,16 @@ RUNS = {
 
 def plan_run(name, scene):
     rng = random.Random(name)
+    run = RUNS[name]
+    modes = dict(ctrl=run.get("ctrl", 0x4), threshold=run.get("threshold", 64), gain=run.get("gain", 32))
     records = []
     words = []
     commands = []
-    edge_release = None
     last_end = 0
     for epoch, (edge, sweeps) in enumerate(RUNS[name]["epochs"]):
         if edge is None:
-            # released a whole number of samples plus a random part later, so the code phases move
+            # a random release edge moves the first counted sample, and with it every code phase
             edge = last_end + RESET_GAP + rng.randrange(13 * 500)
-        edge_release = edge
         end = edge
         for count, item in enumerate(sweeps):
             if item["start"] == "continuous":
@@ -207,15 +208,17 @@ def plan_run(name, scene):
             else:
                 b0 = next_boundary(edge, end, LATE_BLOCK)
             item = dict(item, b0=b0)
-            result, command = run_model(scene, edge, item, count)
-            entries = truth_entries(scene, edge, item)
+            result, command = run_model(scene, edge, item, count, modes)
+            satellites = {} if run["scene"] == "quiet" else predict(edge, b0)
+            entries = truth_entries(satellites, item)
             check_truth(name, result, entries)
             end = sweep_end(edge, item)
             records.append([edge, epoch, b0, item["ms"],
                             sweep_config(item["slots"], item["first"], item["last"], item["nms"]),
                             count, len(words), len(result), end,
-                            1 if item["start"] == "continuous" else 0, item["det"]]
-                           + [0] * 5 + entries + [0] * 2)
+                            1 if item["start"] == "continuous" else 0, item["det"],
+                            modes["ctrl"], modes["threshold"], modes["gain"]]
+                           + [0] * 2 + entries + [0] * 2)
             words.extend(result)
             commands.append(command)
         last_end = end
@@ -249,7 +252,8 @@ def write_run(name, scratch):
     header = ["generated by tests/gen_top_cases.py; do not edit",
               f"plan of bench run test={name}: sweep count, record size, words, correlators, then per sweep",
               "reset edge, epoch, b0, capture ms, SWEEP_CFG, sweep count, first word, words,",
-              "nominal end edge, continuous, DET_THRESH, 5 spare, truth of slots 0 to 13, 2 spare"]
+              "nominal end edge, continuous, DET_THRESH, CTRL, REQ_THRESH, manual gain, 2 spare,",
+              "truth of slots 0 to 13 (bit 31 satellite with bin and phase, bit 30 empty), 2 spare"]
     write_lines(os.path.join(folder, "plan.hex"), header, [f"{value:08x}" for value in plan])
     header = ["generated by tests/gen_top_cases.py; do not edit",
               f"result words of bench run test={name} in push order, from:"]

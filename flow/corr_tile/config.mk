@@ -3,7 +3,7 @@ export DESIGN_NICKNAME = corr_tile
 export PLATFORM = ihp-sg13g2
 
 # design
-export VERILOG_FILES ?= $(shell $(PYTHON_EXE) flow/lib/design_files.py designs/corr_tile.json)
+export VERILOG_FILES = $(shell $(PYTHON_EXE) flow/lib/design_files.py designs/corr_tile.json)
 export SDC_FILE = flow/corr_tile/flow.sdc
 export FLOW_SDC = $(SDC_FILE)
 
@@ -35,9 +35,11 @@ export MAKE_TRACKS = flow/lib/tracks.tcl
 export FASTROUTE_TCL = flow/lib/layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# the pin edge runs north-south, so pins sit on a horizontal layer; Metal5 carries the SRAM straps
 export PIN_LAYER = Metal3
 export POST_FLOORPLAN_TCL = flow/corr_tile/floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/corr_tile/macros.tcl
+# room for the SRAM pins' escapes and for the straps' via stacks beside them
 export MACRO_PLACE_HALO = 15 15
 export TAPCELL_TCL = flow/lib/cut_rows.tcl
 export PDN_TCL = flow/corr_tile/pdn.tcl
@@ -47,11 +49,13 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/corr_tile/scan.tcl
+export POST_RESIZE_TCL = flow/corr_tile/resize.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/corr_tile/clock.tcl
 export HOLD_SLACK_MARGIN = 0.05

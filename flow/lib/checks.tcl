@@ -154,7 +154,7 @@ proc check_macro_supply_reach {} {
     foreach iterm [$inst getITerms] {
       if {[[$iterm getMTerm] getSigType] ni {POWER GROUND} || [$iterm getNet] eq "NULL"} continue
       if {![macro_pin_reaches_grid $iterm]} {
-        puts "FAIL supply: [$inst getName]/[[$iterm getMTerm] getName] has no via to the grid"
+        puts "FAIL grid: [$inst getName]/[[$iterm getMTerm] getName] has no via to the grid"
         incr faults
       }
     }

@@ -35,6 +35,23 @@ switch [expr {[info exists ::env(CI_FAULT)] ? $::env(CI_FAULT) : ""}] {
       }
     }
   }
+  grid {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        break
+      }
+    }
+    foreach net {VDD VSS} {
+      foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia] && [boxes_overlap $sbox $box]} {
+            odb::dbSBox_destroy $sbox
+          }
+        }
+      }
+    }
+  }
   "" {}
   default {
     error "unknown fault $::env(CI_FAULT)"

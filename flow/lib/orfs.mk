@@ -45,7 +45,7 @@ $(1)-ci: $(1)-globalplace
 	  flow/lib/ci.tcl constraints/$(1)_$(mode).sdc,$(call ci,$(1),$(mode),$(mode))) &&) true
 
 $(1)-ci-faults: $(1)-globalplace
-	for fault in sdc constrained macros supply; do \
+	for fault in sdc constrained macros supply grid; do \
 	  if $(call ci,$(1),$(firstword $($(1)_MODES)),fault_$$$$fault) CI_FAULT=$$$$fault; then \
 	    echo "$(1): the $$$$fault check passed a deliberate fault"; exit 1; \
 	  fi; \

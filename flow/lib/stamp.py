@@ -30,12 +30,14 @@ def orfs_variables(stages, config):
         if not listed or "All stages" in listed or set(listed) & set(stages):
             names.add(name)
     with open(config) as stream:
-        names.update(re.findall(r"^\s*export\s+(\w+)", stream.read(), re.M))
+        exported = re.findall(r"^\s*export\s+(\w+)", stream.read(), re.M)
+    names.update(name for name in exported if name not in table)
     return sorted(names)
 
 
 def variable_values(orfs, names):
-    command = orfs + ["print-" + name for name in names]
+    rule = "stamp_variables:\n\t@: $(foreach name,%s,$(info $(name): $($(name))))" % " ".join(names)
+    command = orfs + ["--eval", rule, "stamp_variables"]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode:
         sys.stderr.write(result.stdout + result.stderr)

@@ -101,9 +101,11 @@ def main():
              f"{'cell_um2':>12}{'macros':>7}{'macro_um2':>12}  {'planned':>8}"]
     glue = {"cells": modules[top]["cells"], "children": {}, "area": modules[top]["area"]}
     modules["(top glue)"] = glue
-    for child in sorted(modules[top]["children"]):
+    for child, count in sorted(modules[top]["children"].items()):
         cells, area = totals(modules, child)
-        lines.append(row(child, cells, area, planned.get(child)))
+        cells = {cell: count * number for cell, number in cells.items()}
+        name = child if count == 1 else f"{child} x{count}"
+        lines.append(row(name, cells, count * area, planned.get(child)))
     lines.append(row("(top glue)", glue["cells"], glue["area"], None))
     cells, area = totals(modules, top)
     lines.append(row("total", cells, area, sum(planned.values()) if planned else None))

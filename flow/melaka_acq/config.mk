@@ -40,7 +40,9 @@ export FASTROUTE_TCL = flow/lib/layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PIN_LAYER = Metal4
+export POST_FLOORPLAN_TCL = flow/melaka_acq/scan_flops.tcl
 export MACRO_PLACEMENT_TCL = flow/melaka_acq/floorplan.tcl
+export POST_MACRO_PLACE_TCL = flow/melaka_acq/fences.tcl
 export IO_CONSTRAINTS = flow/melaka_acq/pins.tcl
 export MACRO_PLACE_HALO = 20 20
 export TAPCELL_TCL = flow/lib/cut_rows.tcl
@@ -51,6 +53,7 @@ export POST_PDN_TCL = flow/melaka_acq/supply_pins.tcl
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
+export PRE_DETAIL_PLACE_TCL = flow/melaka_acq/join_fences.tcl
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

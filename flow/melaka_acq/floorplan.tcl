@@ -82,10 +82,11 @@ set facing_down [expr {[pins_on_south $sbuf_master] ? "R0" : "MX"}]
 set column_x [expr {$tile_width + ($die_width - 2 * $tile_width - $sbuf_width) / 2}]
 set column_x [snap $column_x $site_width]
 
-set pin_channel 80.0
+# 60 um of rows in each pin channel and 260 um in the hub, between 20 um halos
+set pin_channel 100.0
 set back_gap 40.0
-set hub_height 220.0
-set y 80.0
+set hub_height 300.0
+set y 100.0
 set slots [list \
   $facing_up $pin_channel $facing_down $back_gap \
   $facing_up $pin_channel $facing_down $hub_height \
@@ -100,3 +101,4 @@ foreach sbuf $sbufs {orientation gap} $slots {
 if {$y > $die_height} {
   utl::error FLW 14 "the sample buffer stack ends at $y um, above the die"
 }
+

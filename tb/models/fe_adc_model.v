@@ -29,6 +29,7 @@ module fe_adc (
     integer previous_gain;
     integer window_end_edge;
     integer agc_errors;
+    integer agc_steps;
 
     function integer to_code;
         input [11:0] analog;
@@ -81,6 +82,8 @@ module fe_adc (
             adc_scale = 1;
 
         agc_check = $value$plusargs("agc_edge=%d", agc_edge);
+        if (agc_check == 0)
+            agc_edge = 0;
         if (!$value$plusargs("agc_low=%d", agc_low))
             agc_low = 300;
         if (!$value$plusargs("agc_high=%d", agc_high))
@@ -93,6 +96,7 @@ module fe_adc (
         previous_gain = 32;
         window_end_edge = -100;
         agc_errors = 0;
+        agc_steps = 0;
     end
 
     // sample k leaves at edge 13k + 12 with the gain held before that edge
@@ -119,6 +123,9 @@ module fe_adc (
                         expected_gain = expected_gain + 1;
                     outer_count = 0;
                     window_end_edge = clock_edge;
+                    agc_steps = agc_steps + 1;
+                    if (expected_gain != previous_gain && (expected_gain == 0 || expected_gain == 63))
+                        $display("fe_adc: gain code %0d after window %0d", expected_gain, agc_steps);
                 end
             end
         end else begin
