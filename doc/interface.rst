@@ -62,7 +62,7 @@ Addresses are byte offsets. Fields not listed read 0 and ignore writes.
 =========  ===============  ======  ===================================================================
 offset     register         access  fields (reset value)
 =========  ===============  ======  ===================================================================
-0x000      ``ID``           RO      31:16 0x4D41; 15:8 version (1); 7:0 ``NUM_CORR`` (48)
+0x000      ``ID``           RO      31:16 0x4D41; 15:8 version (1); 7:0 ``NUM_CORR`` (40)
 0x004      ``CTRL``         RW      0 continuous (0); 1 agc_manual (0); 2 req_adapt (1)
 0x008      ``CMD``          WO      0 start (arm a capture and sweep); 1 stop (clear continuous); reads 0
 0x00C      ``STATUS``       RO      0 busy; 1 capturing; 2 sweeping; 8:4 queue entries (0 to 16);

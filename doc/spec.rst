@@ -160,10 +160,24 @@ Partition ``corr_tile``
 -----------------------
 
 A partition searches one job at a time over all 1,022 half-chip phases with ``NUM_CORR`` (N)
-correlators, in P = ceil(1022 / N) passes per millisecond. At N = 48, P = 22. Pass k covers phases
+correlators, in P = ceil(1022 / N) passes per millisecond. N is 40, which gives P = 26. Pass k covers phases
 p = kN + i, i = 0 to N - 1. Each pass streams the 1,125 samples of one millisecond, one sample per
 cycle, and passes, milliseconds and jobs follow each other without idle cycles as long as samples
-arrive in time. One job takes P x 1,125 x ``job_nms`` cycles, 74,250 at N = 48 and 3 ms.
+arrive in time. One job takes P x 1,125 x ``job_nms`` cycles, 87,750 at N = 40 and 3 ms, and a full sweep of
+294 jobs takes 74 rounds of 87,750 cycles (6.49 M cycles, 55.5 ms).
+
+The correlator count was set from trial synthesis of the partition (the flow's synthesis with
+its area script, logic cells without buffers and ties) to the value nearest the planned 16,000
+cells:
+
+==========  ===========  =====  ========================
+N           logic cells  flops  job at 3 ms (cycles)
+==========  ===========  =====  ========================
+36          14,785       3,175  97,875
+40          16,642       3,534  87,750
+44          16,925       3,657  81,000
+48          18,898       4,014  74,250
+==========  ===========  =====  ========================
 
 Carrier wipe-off. A 24-bit phase accumulator starts at 0 at the first sample of every pass and
 adds ``job_freq`` after every sample, so sample s of the pass uses phase f = (s x job_freq) mod
@@ -189,7 +203,7 @@ Sums. Each partition has two sum SRAMs (256 x 64 bits). Phase p lives at word p 
 millisecond the word is written without a read, and in later milliseconds it is read, added and
 written back (16-bit sums, at most 40,500 for 3 ms). Magnitudes of phases 1,022 and above are
 forced to zero, so phases 1,022 and 1,023 always hold zero. Words 256 and above (the last pass's
-tail at N = 48) are never accessed: the word count is 9 bits and the memory enable is low for
+tail at N = 40, words 256 to 259) are never accessed: the word count is 9 bits and the memory enable is low for
 them. Jobs alternate between the two SRAMs, and every pass's write-back carries its SRAM select and
 job, so the last pass of a job lands in that job's SRAM while the next job runs in the other.
 

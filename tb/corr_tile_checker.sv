@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module corr_tile_checker #(
-  parameter NUM_CORR = 48
+  parameter NUM_CORR = 40
 ) (
   output reg clk,
   output reg rst_n,

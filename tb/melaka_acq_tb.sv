@@ -17,7 +17,7 @@ module melaka_acq_tb;
     localparam [11:0] REG_TIME_REF = 12'h030;
     localparam [11:0] REG_MS_COUNT = 12'h034;
 
-    localparam [31:0] ID_VALUE = 32'h4D41_0130;
+    localparam [31:0] ID_VALUE = 32'h4D41_0128;
     localparam [31:0] SWEEP_CFG_RESET = 32'hD400_3FFF;
     localparam [31:0] AGC_LIMITS_RESET = 32'h01F4_012C;
 
@@ -489,7 +489,7 @@ module melaka_acq_tb;
         apb_expect(REG_AGC_GAIN, 32'h2020, 32'hFFFF_FFFF);
         apb_expect(REG_AGC_LIMITS, AGC_LIMITS_RESET, 32'hFFFF_FFFF);
         apb_expect(REG_REQ_THRESH, 32'd64, 32'hFFFF_FFFF);
-        apb_expect(REG_DET_THRESH, 32'd40, 32'hFFFF_FFFF);
+        apb_expect(REG_DET_THRESH, 32'd52, 32'hFFFF_FFFF);
         apb_expect(REG_TIME_REF, 32'd0, 32'hFFFF_FFFF);
         if (idle) begin
             apb_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF);

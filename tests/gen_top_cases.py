@@ -23,7 +23,7 @@ SCENE = os.path.join("tests", "cases", "scene_a")
 CASES = os.path.join("tests", "cases")
 
 BLOCKS_PER_MS = 1125
-NUM_CORR = 48
+NUM_CORR = 40
 PASSES = -(-1022 // NUM_CORR)
 RECORD = 32
 FIRST_EDGE = 12
@@ -127,7 +127,7 @@ def check_truth(name, words, entries):
             sys.exit(f"{name}: the model detects empty slot {slot} ({word:016x})")
 
 
-def sweep(slots, first, last, nms, ms, det=40, start="command", b0=None):
+def sweep(slots, first, last, nms, ms, det=52, start="command", b0=None):
     return dict(slots=slots, first=first, last=last, nms=nms, ms=ms, det=det, start=start, b0=b0)
 
 

@@ -28,9 +28,9 @@ export REMOVE_ABC_BUFFERS = 1
 export SKIP_REPAIR_TIE_FANOUT = 1
 
 # floorplan
-# SRAMs (186,361 um2) and cells with scan flops (412,467 um2 at synthesis) fill 54% of the core
-export DIE_AREA = 0 0 1171.20 963.90
-export CORE_AREA = 4.80 3.78 1166.40 960.12
+# SRAMs (186,361 um2) and cells with scan flops (361,900 um2 at synthesis, NUM_CORR 40) fill 54% of the core
+export DIE_AREA = 0 0 1129.92 914.76
+export CORE_AREA = 4.80 3.78 1125.12 910.98
 export MAKE_TRACKS = flow/lib/tracks.tcl
 export FASTROUTE_TCL = flow/lib/layers.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -56,10 +56,12 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export PRE_CTS_TCL = flow/corr_tile/sram_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/corr_tile/clock.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = flow/corr_tile/route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,5 +1,5 @@
 module corr_tile #(
-  parameter NUM_CORR = 48
+  parameter NUM_CORR = 40
 ) (
   input  wire        clk,
   input  wire        rst_n,

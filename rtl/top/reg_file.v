@@ -34,7 +34,7 @@ module reg_file (
 );
 
   // mirrors the corr_tile parameter, which the top cannot read back
-  localparam [7:0] NUM_CORR = 8'd48;
+  localparam [7:0] NUM_CORR = 8'd40;
   localparam [7:0] VERSION = 8'd1;
 
   localparam [3:0] ID = 4'd0;
@@ -81,7 +81,7 @@ module reg_file (
       cfg_low <= 12'd300;
       cfg_high <= 12'd500;
       cfg_thresh <= 16'd64;
-      cfg_det_thresh <= 8'd40;
+      cfg_det_thresh <= 8'd52;
     end else begin
       command_start <= write && (reg_index == CMD) && reg_wdata[0];
       if (write && (reg_index == CTRL)) begin
