@@ -8,6 +8,8 @@ import subprocess
 import sys
 import time
 
+import netlist_names
+
 KIT = os.path.join(os.environ.get("PDK_ROOT", ""), "ihp-sg13g2", "libs.ref")
 CELL_MODELS = os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_stdcell.v")
 UDP_MODELS = os.path.join(KIT, "sg13g2_stdcell", "verilog", "sg13g2_udp.v")
@@ -51,6 +53,9 @@ def stitched_database(level):
         chosen = path
     if chosen is None:
         raise CheckError(f"no stitched netlist for {level} (no database from {STAGES[0]} on in {results_dir(level)})")
+    synthesis = os.path.join(results_dir(level), "1_synth.odb")
+    if os.path.exists(synthesis) and os.path.getmtime(chosen) < os.path.getmtime(synthesis):
+        raise CheckError(f"no stitched netlist for {level} from its last synthesis ({chosen} is older)")
     return chosen
 
 
@@ -65,21 +70,7 @@ def write_netlist(database, netlist, work):
     if status != 0 or not os.path.exists(netlist):
         raise CheckError(f"openroad could not write a netlist from {database} ({log})")
 
-    # tie cells carry the names of their nets, which Verilog does not allow in one scope
-    with open(netlist) as stream:
-        lines = stream.readlines()
-    nets = set()
-    for line in lines:
-        match = re.match(r"\s*(?:wire|input|output|inout)\s+(?:\[[^\]]*\]\s*)?(\S+)\s*;", line)
-        if match:
-            nets.add(match.group(1))
-    instance = re.compile(r"^(\s*[A-Za-z_]\w*\s+)([A-Za-z_]\w*)(\s*\()")
-    with open(netlist, "w") as stream:
-        for line in lines:
-            match = instance.match(line)
-            if match and match.group(2) in nets:
-                line = instance.sub(lambda found: found.group(1) + found.group(2) + "_cell" + found.group(3), line)
-            stream.write(line)
+    netlist_names.rename(netlist, netlist)
 
 
 def cell_directions():
@@ -407,11 +398,13 @@ def check_level(level, netlist_path, report_path, blocks, outputs):
         raise CheckError(f"{level} has scan inputs {' '.join(netlist.module.bits('scan_in'))}, "
                          f"expected {config['chains']}")
 
-    first_load = netlist.loads.get(netlist.find(scan_ins[0]), [])
-    if not any(pin == "SCD" or netlist.cell(instance) in blocks or kind(netlist.cell(instance)) == "buffer"
-               for instance, pin in first_load):
-        raise CheckError(f"no stitched netlist: scan_in[0] of {netlist_path} reaches no scan input")
+    scan_flops = [name for name, (cell, _) in netlist.module.instances.items() if kind(cell) == "scan_flop"]
+    if not any(netlist.pin(name, "SCD") for name in scan_flops):
+        raise CheckError(f"no stitched netlist: none of the {len(scan_flops)} scan flops in {netlist_path} "
+                         f"has its scan input connected")
 
+    if report_path and not os.path.exists(report_path):
+        raise CheckError(f"missing chain report {report_path}")
     report = read_report(report_path) if report_path else {}
     lengths = []
     on_chain = set()
@@ -435,15 +428,17 @@ def check_level(level, netlist_path, report_path, blocks, outputs):
         if clocks != {config["clocks"][index]}:
             problems.append(f"chain from {scan_in} is clocked by {' '.join(sorted(clocks))}, "
                             f"expected {config['clocks'][index]}")
+        # the report lists this level's own flops
         if report:
+            flops = [member for member in members if kind(netlist.cell(member)) == "scan_flop"]
             if scan_in not in report:
                 problems.append(f"the chain report has no chain from {scan_in}")
             else:
                 reported_out, reported_length, reported_members = report[scan_in]
-                if (reported_out, reported_length) != (scan_out, length):
+                if (reported_out, reported_length) != (scan_out, len(flops)):
                     problems.append(f"the chain report gives {scan_in} -> {reported_out} with {reported_length} "
-                                    f"flops, the netlist {scan_out} with {length}")
-                elif reported_members != [member for member in members if kind(netlist.cell(member)) != "latch"]:
+                                    f"flops, the netlist {scan_out} with {len(flops)}")
+                elif reported_members != flops:
                     problems.append(f"the chain report lists other flops for {scan_in} than the netlist")
         lengths.append(length)
 
@@ -505,6 +500,26 @@ def simulate(level, netlist, extra, lengths, work, seconds):
         raise CheckError(f"shift simulation failed ({sim_log})")
 
 
+def inject_fault(level, netlist_path, fault, work, outputs):
+    """Copies the netlist with one flop of chain 0 cut from its scan input or held out of shift."""
+    netlist = Netlist(parse_netlist(netlist_path)[level], outputs)
+    members = trace_chain(netlist, "scan_in[0]", {})[1]
+    victim = members[len(members) // 2]
+    pin = {"cut": "SCD", "enable": "SCE"}[fault]
+    with open(netlist_path) as stream:
+        text = stream.read()
+    header = re.search(r"\s(?:\\" + re.escape(victim) + r"\s+|" + re.escape(victim) + r"\s*)\(", text)
+    if not header:
+        raise CheckError(f"cannot find {victim} in {netlist_path}")
+    end = text.index(";", header.end())
+    statement = re.sub(r"\." + pin + r"\s*\([^)]*\)", f".{pin}(1'b0)", text[header.end():end], count=1)
+    path = os.path.join(work, f"{level}_{fault}.v")
+    with open(path, "w") as stream:
+        stream.write(text[:header.end()] + statement + text[end:])
+    print(f"fault: {pin} of {victim} (flop {len(members) // 2 + 1} of chain 0) tied low in {path}")
+    return path
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=sorted(LEVELS))
@@ -515,6 +530,8 @@ def main():
     parser.add_argument("--partition-netlist", help="the partition's netlist, for a top level")
     parser.add_argument("--work", help="scratch folder (default: build/checks/scan/LEVEL)")
     parser.add_argument("--seconds", type=int, default=900, help="time limit of the shift simulation")
+    parser.add_argument("--fault", choices=["cut", "enable"],
+                        help="tie one flop's scan input (cut) or scan enable (enable) low, to see the check fail")
     args = parser.parse_args()
 
     level = args.level
@@ -558,15 +575,14 @@ def main():
             print(f"{level}: {database}")
             write_netlist(database, netlist, work)
         print(f"{level}: {netlist}")
+        if args.fault:
+            netlist = inject_fault(level, netlist, args.fault, work, outputs)
 
         report = args.chains
         if report is None and not args.netlist:
             report = os.path.join(reports_dir(level), "scan_chains.txt")
-        if report and not os.path.exists(report):
-            raise CheckError(f"missing chain report {report}")
         lengths, _ = check_level(level, netlist, report, blocks, outputs)
-        seconds = args.seconds
-        simulate(level, netlist, extra, lengths, work, seconds)
+        simulate(level, netlist, extra, lengths, work, args.seconds)
     except (CheckError, OSError, subprocess.TimeoutExpired) as error:
         print(f"SCAN FAIL {level}: {error}")
         return 1

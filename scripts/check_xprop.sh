@@ -54,21 +54,32 @@ design_files() {
     sed 's|^rtl/adc/fe_adc.v$|tb/models/fe_adc_model.v|'
 }
 
+if [ -n "$netlist" ]; then
+  python3 "$(dirname "$0")/netlist_names.py" "$netlist" "$work/netlist.v" || fail "cannot read $netlist"
+fi
+if [ -n "$partition_netlist" ]; then
+  python3 "$(dirname "$0")/netlist_names.py" "$partition_netlist" "$work/partition_netlist.v" || fail "cannot read $partition_netlist"
+fi
+
 sources=$work/sources.f
 {
   echo "$bench"
   if [ -z "$netlist" ]; then
     design_files "$level"
   elif [ "$level" = melaka_acq ]; then
-    echo "$netlist"
+    echo "$work/netlist.v"
     echo tb/models/fe_adc_model.v
     if [ -n "$partition_netlist" ]; then
-      echo "$partition_netlist"
+      echo "$work/partition_netlist.v"
     else
-      design_files corr_tile | grep -v '^rtl/lib/'
+      # library wrappers that the top's netlist already defines are not read twice
+      for file in $(design_files corr_tile); do
+        module=$(sed -n 's/^module \([A-Za-z_0-9]*\).*/\1/p' "$file" | head -n 1)
+        grep -q "^module $module\b" "$netlist" || echo "$file"
+      done
     fi
   else
-    echo "$netlist"
+    echo "$work/netlist.v"
   fi
   echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
   echo "$models"
@@ -83,7 +94,7 @@ done <"$sources"
 
 start=$(date +%s)
 if ! iverilog -g2012 -DFUNCTIONAL -s ${level}_xprop_tb -o "$work/sim.vvp" -c "$sources" >"$work/compile.log" 2>&1; then
-  tail -n 20 "$work/compile.log"
+  grep -v 'sorry: ifnone' "$work/compile.log" | tail -n 20
   fail "compile error ($work/compile.log)"
 fi
 timeout "$seconds" vvp -n "$work/sim.vvp" >"$work/sim.log" 2>&1
@@ -94,4 +105,4 @@ grep -h 'XPROP' "$work/sim.log" | head -n 12
 [ $status -eq 0 ] || fail "simulator exit status $status ($work/sim.log)"
 grep -q 'XPROP FAIL' "$work/sim.log" && fail "$view, $elapsed s"
 grep -q "XPROP PASS $level" "$work/sim.log" || fail "no verdict from the bench ($work/sim.log)"
-echo "XPROP PASS $level $view${netlist:+ $netlist}, $elapsed s"
+echo "XPROP PASS $level $view${netlist:+ $netlist}${partition_netlist:+ with $partition_netlist}, $elapsed s"

@@ -1,7 +1,8 @@
 `timescale 1ns/1ps
 
 module scan_shifter #(
-  parameter CHAINS = 2
+  parameter CHAINS = 2,
+  parameter real STROBE = 19.0
 ) (
   input  wire              clk,
   output reg  [CHAINS-1:0] scan_in,
@@ -56,8 +57,14 @@ module scan_shifter #(
     edges = edges + 1;
   end
 
-  // compare the bit that entered length edges ago, then drive the next one
+  // drive on the falling edge, strobe the outputs just ahead of the rising one
   always @(negedge clk) begin
+    for (c = 0; c < CHAINS; c = c + 1) begin
+      scan_in[c] = drive[c][0];
+      drive[c] = step(drive[c]);
+    end
+
+    #(STROBE);
     for (c = 0; c < CHAINS; c = c + 1) begin
       if (edges >= length[c]) begin
         compared[c] = compared[c] + 1;
@@ -69,11 +76,9 @@ module scan_shifter #(
         end
         expected[c] = step(expected[c]);
       end
-      scan_in[c] = drive[c][0];
-      drive[c] = step(drive[c]);
     end
 
-    if (edges == 3 * longest) begin
+    if (edges == 3 * longest || errors >= 64) begin
       for (c = 0; c < CHAINS; c = c + 1)
         $display("chain %0d: length %0d, %0d bits compared, %0d wrong", c, length[c], compared[c], wrong[c]);
       if (errors == 0)
