@@ -56,6 +56,10 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE = 100
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+# the stock flags with no dummy loads on the leaves: they added 500 cells and more skew
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) \
+  -buf_list {$(CTS_BUF_LIST)} -dont_use_dummy_load
 export PRE_CTS_TCL = flow/corr_tile/sram_clocks.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/corr_tile/clock.tcl

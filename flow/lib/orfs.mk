@@ -15,6 +15,23 @@ logs = build/$(1)/logs/$(FLOW_PLATFORM)/$(1)/$(FLOW_VARIANT)
 ci = $(call orfs,$(1)) run RUN_SCRIPT=flow/lib/ci.tcl RUN_LOG_NAME_STEM=ci_$(3) CI_MODE=$(2) \
   CI_SDC=constraints/$(1)_$(2).sdc CI_DB=$(call results,$(1))/3_3_place_gp.odb
 
+# clock arrival at the registers at each corner, one corner a session; $(1) block, $(2) database,
+# $(3) parasitics (placement, global_routing, or a SPEF whose name holds CORNER), $(4) report stem
+corners = slow typ fast
+arrivals = $(foreach corner,$(corners),rm -f $(call reports,$(1))/$(4)_$(corner).txt && \
+  $(call orfs,$(1)) run RUN_SCRIPT=flow/lib/clock_arrivals.tcl RUN_LOG_NAME_STEM=$(4)_$(corner) \
+    ARRIVAL_CORNER=$(corner) ARRIVAL_DB=$(2) ARRIVAL_PARASITICS=$(subst CORNER,$(corner),$(3)) \
+    ARRIVAL_SDC=constraints/$(1)_$(firstword $($(1)_MODES)).sdc ARRIVAL_SKIP_PORTS="$($(1)_CONTROL_PORTS)" \
+    ARRIVAL_OUT=$(call reports,$(1))/$(4)_$(corner).txt && \
+  test -s $(call reports,$(1))/$(4)_$(corner).txt &&) true
+
+# the block's timing views and abstract, one corner a session, the abstract last; $(1) block
+views = $(foreach corner,$(corners),rm -f $(call results,$(1))/$(1)_$(corner).lib &&) rm -f $(call results,$(1))/$(1).lef && \
+  $(foreach corner,$(corners),$(call orfs,$(1)) run RUN_SCRIPT=flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$(corner) \
+    VIEW_CORNER=$(corner) VIEW_DB=$(call results,$(1))/6_final.odb VIEW_DIR=$(call results,$(1)) \
+    VIEW_SDC=$(or $($(1)_VIEW_SDC),flow/$(1)/flow.sdc) VIEW_LEF=$(if $(filter $(corner),$(lastword $(corners))),1,0) && \
+  test -s $(call results,$(1))/$(1)_$(corner).lib &&) test -s $(call results,$(1))/$(1).lef
+
 # $(1) block, $(2) stage, $(3) stage before, $(4) variables.yaml stages, $(5) file the
 # stage writes, $(6) further inputs, $(7) command
 stage = $(PYTHON_EXE) flow/lib/stamp.py --config flow/$(1)/config.mk --orfs "$(call orfs,$(1))" \
@@ -25,7 +42,7 @@ stage = $(PYTHON_EXE) flow/lib/stamp.py --config flow/$(1)/config.mk --orfs "$(c
 # $(1) block
 define orfs_block
 .PHONY: $(1)-synth $(1)-floorplan $(1)-globalplace $(1)-ci $(1)-ci-faults $(1)-place $(1)-place-report
-.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-abstract $(1)-clean
+.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-abstract $(1)-clean $(1)-cts-arrivals $(1)-final-arrivals
 
 $(1)-synth:
 	$(call stage,$(1),synth,,synth,$(call results,$(1))/1_synth.odb,flow/lib/synth_units.py,\
@@ -79,10 +96,18 @@ $(1)-final: $(1)-route
 	  $(call orfs,$(1)) do-finish do-gds)
 
 $(1)-abstract: $(1)-final
-	$(call stage,$(1),abstract,final,generate_abstract,$(call results,$(1))/$(1)_slow.lib,,\
-	  $(call orfs,$(1)) CORNERS=fast do-generate_abstract && \
-	  $(call orfs,$(1)) CORNERS=typ do-generate_abstract && \
-	  $(call orfs,$(1)) CORNERS=slow do-generate_abstract)
+	$(call stage,$(1),abstract,final,generate_abstract,$(call results,$(1))/$(1).lef,\
+	  flow/lib/views.tcl $(or $($(1)_VIEW_SDC),flow/$(1)/flow.sdc),$(call views,$(1)))
+
+$(1)-cts-arrivals: $(1)-cts
+	$(call stage,$(1),cts-arrivals,cts,cts,$(call reports,$(1))/arrivals_cts_fast.txt,\
+	  flow/lib/clock_arrivals.tcl constraints/$(1)_$(firstword $($(1)_MODES)).sdc,\
+	  $(call arrivals,$(1),$(call results,$(1))/4_cts.odb,placement,arrivals_cts))
+
+$(1)-final-arrivals: $(1)-abstract
+	$(call stage,$(1),final-arrivals,abstract,final,$(call reports,$(1))/arrivals_final_fast.txt,\
+	  flow/lib/clock_arrivals.tcl constraints/$(1)_$(firstword $($(1)_MODES)).sdc,\
+	  $(call arrivals,$(1),$(call results,$(1))/6_final.odb,$(call results,$(1))/$(1)_CORNER.spef,arrivals_final))
 
 $(1)-clean:
 	rm -rf build/$(1)/results build/$(1)/logs build/$(1)/objects build/$(1)/reports build/$(1)/stamps

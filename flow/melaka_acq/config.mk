@@ -54,6 +54,8 @@ export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.60
 export PRE_DETAIL_PLACE_TCL = flow/melaka_acq/join_fences.tcl
+# repair buffers on long nets land over the partitions and the sample buffers, up to 600 um from a free row
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1200 600}
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

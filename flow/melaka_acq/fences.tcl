@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set die [$block getDieArea]
 set halo [lindex $::env(MACRO_PLACE_HALO) 1]
 set adc_keepout 20.0
-set channel_depth 60.0
+set channel_depth 50.0
 set feed_height 160.0
 
 proc um {dbu} {
@@ -74,20 +74,18 @@ proc adc_pin_x {inst adc} {
   utl::error FLW 15 "[$inst getName] reaches no pin of [$adc getName]"
 }
 
-proc place_row {insts adc y orientation} {
-  set placed {}
-  foreach inst $insts {
-    lappend placed [list $inst [adc_pin_x $inst $adc]]
-  }
-  set placed [lsort -real -index 1 $placed]
+# Abuts the cells in one row, in the order of their targets (inst and x in um),
+# centred on the targets' span, and fixes them there.
+proc place_row {targets y orientation} {
+  set targets [lsort -real -index 1 $targets]
   set width 0
-  foreach entry $placed {
-    set width [expr {$width + [ord::dbu_to_microns [[[lindex $entry 0] getMaster] getWidth]]}]
+  foreach target $targets {
+    set width [expr {$width + [ord::dbu_to_microns [[[lindex $target 0] getMaster] getWidth]]}]
   }
-  set centre [expr {([lindex $placed 0 1] + [lindex $placed end 1]) / 2}]
+  set centre [expr {([lindex $targets 0 1] + [lindex $targets end 1]) / 2}]
   set x [expr {round(($centre - $width / 2) / 0.48) * 0.48}]
-  foreach entry $placed {
-    set inst [lindex $entry 0]
+  foreach target $targets {
+    set inst [lindex $target 0]
     $inst setOrient $orientation
     $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
     $inst setPlacementStatus FIRM
@@ -95,30 +93,43 @@ proc place_row {insts adc y orientation} {
   }
 }
 
-set front [expr {[um [[$adc getBBox] yMax]] + $adc_keepout}]
 set rows {}
 foreach row [$block getRows] {
-  set row_y [ord::dbu_to_microns [[$row getBBox] yMin]]
-  if {$row_y >= $front} {
-    lappend rows [list $row_y [$row getOrient]]
-  }
+  lappend rows [list [um [[$row getBBox] yMin]] [$row getOrient]]
 }
-set rows [lsort -real -index 0 $rows]
+set rows [lsort -unique -real -index 0 $rows]
+set front [expr {[um [[$adc getBBox] yMax]] + $adc_keepout}]
+set first [lsearch -real -index 0 -sorted -bisect $rows $front]
+if {[lindex $rows $first 0] < $front} {
+  incr first
+}
 set capture {}
 set gain {}
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {^u_capture/(smp_i|smp_q|smp_valid)[[$]} $name]} {
-    lappend capture $inst
+    lappend capture [list $inst [adc_pin_x $inst $adc]]
   } elseif {[regexp {^u_capture/adc_gain\[} $name]} {
-    lappend gain $inst
+    lappend gain [list $inst [adc_pin_x $inst $adc]]
   }
 }
 if {[llength $capture] != 9 || [llength $gain] != 6} {
   utl::error FLW 16 "found [llength $capture] capture and [llength $gain] gain registers, not 9 and 6"
 }
-place_row $capture $adc {*}[lindex $rows 0]
-place_row $gain $adc {*}[lindex $rows 1]
+place_row $capture {*}[lindex $rows $first]
+place_row $gain {*}[lindex $rows [expr {$first + 1}]]
+
+# Lockup latches under the scan outputs that they drive, in the second row from
+# the north edge: the latch opens half a cycle late, so only its own wire to the
+# port is left inside the output budget.
+set latches {}
+foreach inst [$block getInsts] {
+  if {[string match u_scan_latch*/u_latch [$inst getName]]} {
+    set port [lindex [[[$inst findITerm Q] getNet] getBTerms] 0]
+    lappend latches [list $inst [um [[[lindex [$port getBPins] 0] getBBox] xCenter]]]
+  }
+}
+place_row $latches {*}[lindex $rows end-1]
 
 # Boxes in um, x0 y0 x1 y1. The placer takes each fence as one rectangle and
 # would spread cells over the adc, so the sample path is split at the keep-out:
@@ -231,9 +242,16 @@ proc fence_of {name channel_of} {
   return ""
 }
 
-# regions and their groups
+# regions and their groups, each box shrunk to whole sites and rows
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [um [$site getWidth]]
+set row_height [um [$site getHeight]]
 set groups [dict create]
 dict for {name box} $boxes {
+  lassign $box x0 y0 x1 y1
+  set box [list [expr {ceil($x0 / $site_width - 1e-6) * $site_width}] [expr {ceil($y0 / $row_height - 1e-6) * $row_height}] \
+    [expr {floor($x1 / $site_width + 1e-6) * $site_width}] [expr {floor($y1 / $row_height + 1e-6) * $row_height}]]
+  dict set boxes $name $box
   set region [odb::dbRegion_create $block $name]
   $region setRegionType EXCLUSIVE
   odb::dbBox_create $region {*}[lmap value $box {ord::microns_to_dbu $value}]

@@ -41,7 +41,6 @@ set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
 set site_width 0.48
-set row_height 3.78
 
 # adc macro in the south-west corner, pins to the north
 set adc [instances_of fe_adc]
@@ -82,23 +81,33 @@ set facing_down [expr {[pins_on_south $sbuf_master] ? "R0" : "MX"}]
 set column_x [expr {$tile_width + ($die_width - 2 * $tile_width - $sbuf_width) / 2}]
 set column_x [snap $column_x $site_width]
 
-# 60 um of rows in each pin channel and 260 um in the hub, between 20 um halos
-set pin_channel 100.0
+# 50 um of rows in each pin channel and 240 um in the hub, between 20 um halos
+set pin_channel 90.0
 set back_gap 40.0
-set hub_height 300.0
-set y 100.0
+set hub_height 280.0
+set y 80.0
 set slots [list \
   $facing_up $pin_channel $facing_down $back_gap \
   $facing_up $pin_channel $facing_down $hub_height \
   $facing_up $pin_channel $facing_down $back_gap \
   $facing_up 0.0]
+# The edge that holds a buffer's pins lies just past a boundary of the global
+# router's cells (15 Metal2 pitches), so that the cells that take its pins are
+# not taken up by the macro: those had no capacity left at tighter adjustments.
+set gcell 7.2
+set pin_margin 0.8
 foreach sbuf $sbufs {orientation gap} $slots {
   if {$sbuf eq ""} break
-  set y [snap $y $row_height]
+  if {$orientation eq $facing_up} {
+    set top [expr {ceil(($y + $sbuf_height - $pin_margin) / $gcell - 1e-6) * $gcell + $pin_margin}]
+    set y [snap [expr {$top - $sbuf_height}] 0.005]
+  } else {
+    set y [snap [expr {ceil(($y + $pin_margin) / $gcell - 1e-6) * $gcell - $pin_margin}] 0.005]
+  }
   place_fixed $sbuf $column_x $y $orientation
   set y [expr {$y + $sbuf_height + $gap}]
 }
-if {$y > $die_height} {
-  utl::error FLW 14 "the sample buffer stack ends at $y um, above the die"
+if {$y + $pin_channel > $die_height} {
+  utl::error FLW 14 "the sample buffer stack ends at $y um, too near the north edge for its pin channel"
 }
 

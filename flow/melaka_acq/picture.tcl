@@ -21,6 +21,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# fence names at the north-west corner of each fence
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  gui::add_label [ord::dbu_to_microns [expr {[$box xMin] + 2000}]] [ord::dbu_to_microns [expr {[$box yMax] - 2000}]] \
+    [$region getName] white 10 top_left
+}
+
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die dx]]
 set height [ord::dbu_to_microns [$die dy]]

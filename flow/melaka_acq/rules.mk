@@ -37,3 +37,29 @@ check-floorplan: melaka_acq-globalplace
 	LEVEL=melaka_acq ODB=$(FLOORPLAN_BAD) openroad -exit -no_init scripts/check_floorplan.tcl >build/melaka_acq/floorplan_bad.log; \
 	  test $$? = 1 && grep -q "within 20.0 um of u_adc" build/melaka_acq/floorplan_bad.log && \
 	  grep -q "in front of its pins" build/melaka_acq/floorplan_bad.log && grep -q "south edge" build/melaka_acq/floorplan_bad.log
+
+# Reports on the placed top: setup at the slow corner, a picture, and a global route
+# for the centre column's congestion. The picture and the congestion map need a
+# display, so those sessions run under a virtual one (xvfb-run).
+.PHONY: melaka_acq-place-timing melaka_acq-picture melaka_acq-groute
+PLACED_TOP = $(call results,melaka_acq)/3_place.odb
+GROUTE_DIR = build/melaka_acq/groute
+
+melaka_acq-place-timing: melaka_acq-place
+	rm -f build/melaka_acq/place_timing.rpt
+	$(call orfs,melaka_acq) run RUN_SCRIPT=flow/melaka_acq/place_timing.tcl RUN_LOG_NAME_STEM=place_timing \
+	  REPORT_DB=$(PLACED_TOP) REPORT_SDC=constraints/melaka_acq_func.sdc REPORT_OUT=build/melaka_acq/place_timing.rpt
+	test -s build/melaka_acq/place_timing.rpt
+
+melaka_acq-picture: melaka_acq-place
+	rm -f build/melaka_acq/place.png
+	IMAGE_DB=$(PLACED_TOP) IMAGE_OUT=build/melaka_acq/place.png IMAGE_WIDTH=1800 \
+	  xvfb-run -a openroad -gui -no_init -threads $(FLOW_CORES) flow/melaka_acq/picture.tcl
+	test -s build/melaka_acq/place.png
+
+melaka_acq-groute: melaka_acq-place
+	rm -rf $(GROUTE_DIR)
+	$(call orfs,melaka_acq) run RUN_SCRIPT=flow/melaka_acq/groute.tcl RUN_LOG_NAME_STEM=groute \
+	  OPENROAD_EXE="xvfb-run -a $$(command -v openroad)" OR_ARGS=-gui GROUTE_DB=$(PLACED_TOP) GROUTE_DIR=$(GROUTE_DIR)
+	sed -n '/Final congestion report/,/^Total/p' $(call logs,melaka_acq)/groute.log >>$(GROUTE_DIR)/centre_column.rpt
+	grep -q "^Total" $(GROUTE_DIR)/centre_column.rpt && test -s $(GROUTE_DIR)/congestion.png
