@@ -1,9 +1,3 @@
-# Fences for the top's units, each found by its hierarchical instance names.
-# The boxes follow the placed macros: the sample path in the south strip of the
-# west column, the write path under the sample buffer stack, read registers in
-# the pin channels, the control hub between the two halves of the stack, feed
-# registers beside each partition's pin group and the bus slave in the north-east.
-
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set halo [lindex $::env(MACRO_PLACE_HALO) 1]
@@ -20,7 +14,7 @@ proc macro_box {inst} {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
-# sample buffers bottom to top, the partitions by column, and the adc
+# macros by kind
 set sbufs {}
 set west_tiles {}
 set east_tiles {}
@@ -37,10 +31,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set sbufs [lsort -real -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $sbufs]
+set sbufs [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $sbufs]
 
 lassign [macro_box [lindex $sbufs 0]] stack_x0 stack_bottom stack_x1
-set stack_top [lindex [macro_box [lindex $sbufs end]] 3]
 set west_edge [expr {max(0, [tcl::mathfunc::max {*}[lmap tile $west_tiles {lindex [macro_box $tile] 2}]]) + $halo}]
 set east_edge [expr {[tcl::mathfunc::min {*}[lmap tile $east_tiles {lindex [macro_box $tile] 0}]] - $halo}]
 set west_low [expr {[tcl::mathfunc::min {*}[lmap tile $west_tiles {lindex [macro_box $tile] 1}]] - $halo}]
@@ -48,8 +41,7 @@ set east_high [expr {[tcl::mathfunc::max {*}[lmap tile $east_tiles {lindex [macr
 set inner_x0 [expr {$stack_x0 - $halo}]
 set inner_x1 [expr {$stack_x1 + $halo}]
 
-# capture and gain registers in the first row above the adc keep-out, each
-# group centred on the macro pins that it serves
+# x of the adc pin that a register serves, directly or through one gate
 proc adc_pin_x {inst adc} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -74,8 +66,7 @@ proc adc_pin_x {inst adc} {
   utl::error FLW 15 "[$inst getName] reaches no pin of [$adc getName]"
 }
 
-# Abuts the cells in one row, in the order of their targets (inst and x in um),
-# centred on the targets' span, and fixes them there.
+# fixed cells abutted in one row, ordered and centred on their targets {inst x}
 proc place_row {targets y orientation} {
   set targets [lsort -real -index 1 $targets]
   set width 0
@@ -93,6 +84,7 @@ proc place_row {targets y orientation} {
   }
 }
 
+# capture and gain registers in the first two rows above the adc keep-out
 set rows {}
 foreach row [$block getRows] {
   lappend rows [list [um [[$row getBBox] yMin]] [$row getOrient]]
@@ -119,9 +111,8 @@ if {[llength $capture] != 9 || [llength $gain] != 6} {
 place_row $capture {*}[lindex $rows $first]
 place_row $gain {*}[lindex $rows [expr {$first + 1}]]
 
-# Lockup latches under the scan outputs that they drive, in the second row from
-# the north edge: the latch opens half a cycle late, so only its own wire to the
-# port is left inside the output budget.
+# Lockup latches sit under their scan outputs. A latch opens half a cycle late,
+# so its own wire to the port is all that fits in the output budget.
 set latches {}
 foreach inst [$block getInsts] {
   if {[string match u_scan_latch*/u_latch [$inst getName]]} {
@@ -131,9 +122,8 @@ foreach inst [$block getInsts] {
 }
 place_row $latches {*}[lindex $rows end-1]
 
-# Boxes in um, x0 y0 x1 y1. The placer takes each fence as one rectangle and
-# would spread cells over the adc, so the sample path is split at the keep-out:
-# capture, agc and time base above the macro, the channelizer east of it.
+# Fence boxes in um. The placer sees a fence as its one rectangle and would
+# spread cells over the adc, so the sample path has two fences at the keep-out.
 lassign [macro_box $adc] adc_x0 adc_y0 adc_x1 adc_y1
 set boxes [dict create]
 dict set boxes front [list 0 [expr {$adc_y1 + $adc_keepout}] [expr {$adc_x1 + $adc_keepout}] $west_low]
@@ -141,7 +131,7 @@ dict set boxes sample [list [expr {$adc_x1 + $adc_keepout}] 0 $inner_x0 $west_lo
 dict set boxes write [list $inner_x0 0 $east_edge [expr {$stack_bottom - $halo}]]
 dict set boxes north_east [list [expr {$east_edge + $halo}] $east_high [um [$die xMax]] [um [$die yMax]]]
 
-# a pin channel in front of each sample buffer, shared by the pair that faces it
+# pin channels, one to each facing pair
 set channels [dict create]
 foreach sbuf $sbufs {
   lassign [macro_box $sbuf] x0 y0 x1 y1
@@ -174,7 +164,7 @@ dict for {box indices} $channels {
   }
 }
 
-# the hub fills the widest gap of the stack
+# hub in the widest gap of the stack
 set widest 0
 foreach lower [lrange $sbufs 0 end-1] upper [lrange $sbufs 1 end] {
   set gap [expr {[lindex [macro_box $upper] 1] - [lindex [macro_box $lower] 3]}]
@@ -185,7 +175,7 @@ foreach lower [lrange $sbufs 0 end-1] upper [lrange $sbufs 1 end] {
   }
 }
 
-# feed registers in the side strip beside each partition's job and sample pins
+# feed registers beside each partition's job and sample pins
 foreach tile [concat $west_tiles $east_tiles] {
   set pins {}
   foreach iterm [$tile getITerms] {
@@ -198,15 +188,34 @@ foreach tile [concat $west_tiles $east_tiles] {
   if {$tile in $west_tiles} {
     set x0 $west_edge
     set x1 $inner_x0
+    set column $west_tiles
   } else {
     set x0 $inner_x1
     set x1 $east_edge
+    set column $east_tiles
   }
+
+  # both pin groups of a column meet at its channel, so each box keeps to its own half
+  lassign [macro_box $tile] - tile_y0 - tile_y1
+  set low 0
+  set high [um [$die yMax]]
+  foreach other $column {
+    lassign [macro_box $other] - other_y0 - other_y1
+    if {$other_y1 <= $tile_y0} {
+      set low [expr {max($low, ($other_y1 + $tile_y0) / 2)}]
+    } elseif {$other_y0 >= $tile_y1} {
+      set high [expr {min($high, ($tile_y1 + $other_y0) / 2)}]
+    }
+  }
+  set y0 [expr {max($low, min($middle - $height / 2, $high - $height))}]
   regexp {(\d+)$} [$tile getName] -> index
-  dict set boxes feed$index [list $x0 [expr {$middle - $height / 2}] $x1 [expr {$middle + $height / 2}]]
+  dict set boxes feed$index [list $x0 $y0 $x1 [expr {min($high, $y0 + $height)}]]
 }
 
-# the fence of one instance, by its hierarchical name
+# Fence of an instance by its hierarchical name. The core side of the bus slave's
+# handshake goes to the hub beside the register file, which leaves the long wires
+# on the crossings and their 8.5 ns bound. The slave's gates are left free, since
+# their names do not tell their clock.
 proc fence_of {name channel_of} {
   set name [string map {\\ {}} $name]
   if {[regexp {^u_scheduler/(?:partition|job_valid)\[(\d)\]} $name -> index]} {
@@ -236,13 +245,19 @@ proc fence_of {name channel_of} {
   if {[regexp {^u_(?:scheduler|peak_select|reg_file|sample_buffer)/} $name]} {
     return hub
   }
+  if {[regexp {^u_apb_regs/(?:u_request_sync/|armed\$|ack\$|core_up\$|read_hold\[)} $name]} {
+    return hub
+  }
+  if {[regexp {^u_apb_regs/_} $name]} {
+    return ""
+  }
   if {[regexp {^u_(?:apb_regs|result_queue|rst_apb)/} $name]} {
     return north_east
   }
   return ""
 }
 
-# regions and their groups, each box shrunk to whole sites and rows
+# regions on whole sites and rows, and their groups
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [um [$site getWidth]]
 set row_height [um [$site getHeight]]
@@ -269,7 +284,7 @@ foreach inst [$block getInsts] {
   dict set area $name [expr {[dict get $area $name] + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 
-# cell area against the row area in each box
+# fill of each fence
 proc row_area {box} {
   lassign [lmap value $box {ord::microns_to_dbu $value}] x0 y0 x1 y1
   set total 0.0
@@ -285,7 +300,7 @@ proc row_area {box} {
 
 dict for {name box} $boxes {
   set cells [expr {[dict exists $area $name] ? [dict get $area $name] : 0}]
-  set rows [row_area $box]
+  set free [row_area $box]
   puts [format "fence %-14s %7.1f %7.1f %7.1f %7.1f  cells %7.0f um2 in rows of %7.0f um2 (%2.0f%%)" \
-    $name {*}$box $cells $rows [expr {$rows > 0 ? 100.0 * $cells / $rows : 0}]]
+    $name {*}$box $cells $free [expr {$free > 0 ? 100.0 * $cells / $free : 0}]]
 }

@@ -1,6 +1,3 @@
-# Global route of the placed top, for the centre column's congestion: the
-# router's overflow, the signals that cross each sample buffer row by layer,
-# and, in a session with a display, a congestion map.
 read_db $::env(GROUTE_DB)
 source $::env(FASTROUTE_TCL)
 set out $::env(GROUTE_DIR)
@@ -17,7 +14,7 @@ proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
-# the centre column lies between the partitions of the two outer columns
+# centre column between the partitions
 set column_x0 0
 set column_x1 [$block getDieArea]
 set column_x1 [$column_x1 xMax]
@@ -40,7 +37,7 @@ set sbufs [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBo
 set report [open $out/centre_column.rpt w]
 puts $report [format "centre column x %.1f to %.1f um" [um $column_x0] [um $column_x1]]
 
-# overflowing global cells of the router inside the column, by layer
+# overflowing global cells in the column, by layer
 set overflow [dict create]
 if {[file exists $out/congestion.rpt]} {
   set stream [open $out/congestion.rpt]
@@ -54,7 +51,7 @@ if {[file exists $out/congestion.rpt]} {
 }
 puts $report "overflowing global cells in the column: [expr {[dict size $overflow] ? $overflow : 0}]"
 
-# signals crossing the middle of each sample buffer row, by signal layer
+# signals across the middle of each sample buffer row, by layer
 set tech [ord::get_db_tech]
 set lowest [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
 set highest [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
@@ -83,7 +80,7 @@ foreach sbuf $sbufs {
     [tcl::mathfunc::round [::tcl::mathop::+ {*}$counts]]]
 }
 
-# congestion map of all signal layers, where a display exists
+# congestion map, where a display exists
 if {[gui::enabled]} {
   gui::set_heatmap Routing Layer All
   gui::set_heatmap Routing rebuild

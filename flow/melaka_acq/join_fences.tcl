@@ -1,5 +1,5 @@
-# Buffers that repair adds join no fence, and the legalizer would push them out
-# of the fence that they sit in, far from their nets: each joins the fence around it.
+# Repair buffers join no fence, and the legalizer would push them out of the
+# fence that they sit in, away from their nets. Each joins the fence around it.
 set block [ord::get_db_block]
 set fences {}
 foreach region [$block getRegions] {

@@ -1,5 +1,4 @@
-# Setup of the placed top at the slow corner alone, as sign-off reads it:
-# the committed SDC, ideal clocks and parasitics estimated from placement.
+# one corner alone, as sign-off reads it
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
@@ -17,7 +16,7 @@ proc um {dbu} {
   return [ord::dbu_to_microns $dbu]
 }
 
-# logic levels along a path, buffers and inverters apart, and the unit of a pin
+# logic levels of a path, buffers and inverters apart
 proc path_levels {path_end} {
   set levels 0
   set buffers 0
@@ -45,7 +44,7 @@ proc unit_of {pin_name} {
   return [lindex $parts 0]
 }
 
-# the ten worst endpoints, one path each
+# ten worst endpoints
 set worst {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 10 -endpoint_path_count 1] {
   lappend worst [list [get_property $path_end slack] $path_end]
@@ -59,7 +58,7 @@ foreach entry [lrange [lsort -real -index 0 $worst] 0 9] {
     $start [unit_of $start] $end [unit_of $end]]
 }
 
-# worst slack of each unit's endpoints
+# worst slack by unit
 puts $out "\nunit                              endpoints  failing  worst_ns"
 set units [dict create]
 foreach pin [sta::endpoints] {
@@ -73,7 +72,7 @@ foreach unit [lsort [dict keys $units]] {
   puts $out [format "%-32s %10d %8d %9.3f" $unit {*}[dict get $units $unit]]
 }
 
-# the adc's sample and gain paths, with the distance from each register to its pin
+# adc paths, with each register's distance from its pin
 puts $out "\nadc pin           register                                      distance_um  slack_ns"
 set block [ord::get_db_block]
 set adc [$block findInst u_adc]
@@ -105,7 +104,7 @@ foreach iterm [$adc getITerms] {
 }
 close $out
 
-# full reports of the worst paths
+# worst paths in full
 report_checks -path_delay max -path_group clk -group_path_count 3 -endpoint_path_count 1 -fields {slew cap fanout} -digits 3 >> $::env(REPORT_OUT)
 report_checks -path_delay max -group_path_count 1 -fields {slew cap fanout} -digits 3 >> $::env(REPORT_OUT)
 report_checks -path_delay max -through [get_pins u_adc/SMP_*] -fields {slew cap fanout} -digits 3 >> $::env(REPORT_OUT)

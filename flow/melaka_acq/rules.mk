@@ -54,7 +54,7 @@ melaka_acq-place-timing: melaka_acq-place
 melaka_acq-picture: melaka_acq-place
 	rm -f build/melaka_acq/place.png
 	IMAGE_DB=$(PLACED_TOP) IMAGE_OUT=build/melaka_acq/place.png IMAGE_WIDTH=1800 \
-	  xvfb-run -a openroad -gui -no_init -threads $(FLOW_CORES) flow/melaka_acq/picture.tcl
+	  timeout 600 xvfb-run -a openroad -gui -exit -no_init -threads $(FLOW_CORES) flow/melaka_acq/picture.tcl
 	test -s build/melaka_acq/place.png
 
 melaka_acq-groute: melaka_acq-place
