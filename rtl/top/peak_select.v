@@ -21,42 +21,40 @@ module peak_select (
   wire [3:0]   taken;
   wire [3:0]   waiting;
   wire [3:0]   grant;
-  reg          arrival_valid;
-  reg  [3:0]   arrival_slot;
+  reg  [13:0]  arrival_hit;
   reg  [4:0]   arrival_bin;
   reg  [15:0]  arrival_value;
   reg  [9:0]   arrival_phase;
   reg  [15:0]  arrival_mean;
-  wire [8:0]   taken_tag;
-  wire [15:0]  taken_value;
-  wire [9:0]   taken_phase;
-  wire [15:0]  taken_mean;
-  wire [69:0]  count_all;
-  wire [223:0] value_all;
-  wire [69:0]  bin_all;
-  wire [139:0] phase_all;
-  wire [223:0] mean_all;
-  wire [4:0]   entry_count;
-  wire [4:0]   entry_next;
+  wire [8:0]   granted_tag;
+  wire [15:0]  granted_value;
+  wire [9:0]   granted_phase;
+  wire [15:0]  granted_mean;
+  wire [293:0] lookup_all;
+  wire [657:0] result_all;
+  wire [13:0]  empty;
+  wire [13:0]  last;
+  wire [4:0]   last_count;
+  wire [20:0]  entry;
+  wire         entry_empty;
   wire [15:0]  entry_value;
   wire [4:0]   entry_bin;
   wire         arrival_wins;
-  wire         arrival_completes;
   wire [13:0]  arrival_select;
   reg  [13:0]  complete;
   reg          pushing;
-  reg  [3:0]   push_slot;
+  reg          fetching;
+  reg          multiplying;
+  reg          finishing;
+  reg  [13:0]  push_select;
   reg  [2:0]   step;
-  reg          product_done;
   reg  [7:0]   thresh;
   reg  [23:0]  product;
-  wire [3:0]   next_slot;
-  wire         push_now;
+  wire [13:0]  next_select;
   wire [13:0]  push_clear;
+  wire [46:0]  result;
   wire [15:0]  result_value;
   wire [15:0]  result_mean;
-  wire [4:0]   result_bin;
-  wire [9:0]   result_phase;
   wire         detected;
 
   // one partition a cycle, lowest index first among those still waiting
@@ -72,37 +70,76 @@ module peak_select (
     end
   end
 
-  // arrival register, pk_ready is one-hot so the mux is an and-or and idles at zero
-  assign taken_tag = ({9{taken[0]}} & pk_tag[8:0]) | ({9{taken[1]}} & pk_tag[17:9]) | ({9{taken[2]}} & pk_tag[26:18]) | ({9{taken[3]}} & pk_tag[35:27]);
-  assign taken_value = ({16{taken[0]}} & pk_value[15:0]) | ({16{taken[1]}} & pk_value[31:16]) | ({16{taken[2]}} & pk_value[47:32]) | ({16{taken[3]}} & pk_value[63:48]);
-  assign taken_phase = ({10{taken[0]}} & pk_phase[9:0]) | ({10{taken[1]}} & pk_phase[19:10]) | ({10{taken[2]}} & pk_phase[29:20]) | ({10{taken[3]}} & pk_phase[39:30]);
-  assign taken_mean = ({16{taken[0]}} & pk_sum[25:10]) | ({16{taken[1]}} & pk_sum[51:36]) | ({16{taken[2]}} & pk_sum[77:62]) | ({16{taken[3]}} & pk_sum[103:88]);
+  // the fields are selected by the one-hot pk_ready register alone, which keeps the late
+  // pk_valid pins out of the select; they only count with a hit, which does use pk_valid
+  assign granted_tag = ({9{pk_ready[0]}} & pk_tag[8:0]) | ({9{pk_ready[1]}} & pk_tag[17:9]) | ({9{pk_ready[2]}} & pk_tag[26:18]) | ({9{pk_ready[3]}} & pk_tag[35:27]);
+  assign granted_value = ({16{pk_ready[0]}} & pk_value[15:0]) | ({16{pk_ready[1]}} & pk_value[31:16]) | ({16{pk_ready[2]}} & pk_value[47:32]) | ({16{pk_ready[3]}} & pk_value[63:48]);
+  assign granted_phase = ({10{pk_ready[0]}} & pk_phase[9:0]) | ({10{pk_ready[1]}} & pk_phase[19:10]) | ({10{pk_ready[2]}} & pk_phase[29:20]) | ({10{pk_ready[3]}} & pk_phase[39:30]);
+  assign granted_mean = ({16{pk_ready[0]}} & pk_sum[25:10]) | ({16{pk_ready[1]}} & pk_sum[51:36]) | ({16{pk_ready[2]}} & pk_sum[77:62]) | ({16{pk_ready[3]}} & pk_sum[103:88]);
 
+  // the slot is decoded before the register, so every entry has a hit flop of its own
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      arrival_valid <= 1'b0;
-      arrival_slot <= 4'd0;
+      arrival_hit <= 14'd0;
       arrival_bin <= 5'd0;
       arrival_value <= 16'd0;
       arrival_phase <= 10'd0;
       arrival_mean <= 16'd0;
     end else begin
-      arrival_valid <= (taken != 4'd0);
-      arrival_slot <= taken_tag[8:5];
-      arrival_bin <= taken_tag[4:0];
-      arrival_value <= taken_value;
-      arrival_phase <= taken_phase;
-      arrival_mean <= taken_mean;
+      arrival_hit <= {14{taken != 4'd0}} & (14'd1 << granted_tag[8:5]);
+      arrival_bin <= granted_tag[4:0];
+      arrival_value <= granted_value;
+      arrival_phase <= granted_phase;
+      arrival_mean <= granted_mean;
     end
   end
 
+  // one-hot selects of an entry, as and-or trees
+  function [20:0] pick_lookup;
+    input [293:0] lanes;
+    input [13:0]  mask;
+    reg   [293:0] terms;
+    integer i;
+    integer span;
+    begin
+      for (i = 0; i < 14; i = i + 1) begin
+        terms[21*i +: 21] = lanes[21*i +: 21] & {21{mask[i]}};
+      end
+      for (span = 1; span < 14; span = 2 * span) begin
+        for (i = 0; i + span < 14; i = i + 2 * span) begin
+          terms[21*i +: 21] = terms[21*i +: 21] | terms[21*(i+span) +: 21];
+        end
+      end
+      pick_lookup = terms[20:0];
+    end
+  endfunction
+
+  function [46:0] pick_result;
+    input [657:0] lanes;
+    input [13:0]  mask;
+    reg   [657:0] terms;
+    integer i;
+    integer span;
+    begin
+      for (i = 0; i < 14; i = i + 1) begin
+        terms[47*i +: 47] = lanes[47*i +: 47] & {47{mask[i]}};
+      end
+      for (span = 1; span < 14; span = 2 * span) begin
+        for (i = 0; i + span < 14; i = i + 2 * span) begin
+          terms[47*i +: 47] = terms[47*i +: 47] | terms[47*(i+span) +: 47];
+        end
+      end
+      pick_result = terms[46:0];
+    end
+  endfunction
+
   // best so far of the arriving slot, where an empty entry always loses
-  assign entry_count = count_all[5*arrival_slot +: 5];
-  assign entry_next = entry_count + 5'd1;
-  assign entry_value = value_all[16*arrival_slot +: 16];
-  assign entry_bin = bin_all[5*arrival_slot +: 5];
-  assign arrival_wins = (entry_count == 5'd0) || (arrival_value > entry_value) || ((arrival_value == entry_value) && (arrival_bin < entry_bin));
-  assign arrival_completes = arrival_valid && (entry_next == sweep_bins);
+  assign last_count = sweep_bins - 5'd1;
+  assign entry = pick_lookup(lookup_all, arrival_hit);
+  assign entry_bin = entry[20:16];
+  assign entry_value = entry[15:0];
+  assign entry_empty = ((arrival_hit & empty) != 14'd0);
+  assign arrival_wins = entry_empty || (arrival_value > entry_value) || ((arrival_value == entry_value) && (arrival_bin < entry_bin));
 
   // per-slot entries
   genvar s;
@@ -114,18 +151,16 @@ module peak_select (
       reg  [4:0]  bin;
       reg  [9:0]  phase;
       reg  [15:0] mean;
-      wire        hit;
 
-      assign hit = arrival_valid && (arrival_slot == s);
-      assign arrival_select[s] = hit && arrival_wins;
+      assign arrival_select[s] = arrival_hit[s] && arrival_wins;
 
       always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
           count <= 5'd0;
         end else if (sweep_start) begin
           count <= 5'd0;
-        end else if (hit) begin
-          count <= entry_next;
+        end else if (arrival_hit[s]) begin
+          count <= count + 5'd1;
         end
       end
 
@@ -150,15 +185,14 @@ module peak_select (
         end
       end
 
-      assign count_all[5*s+4:5*s] = count;
-      assign value_all[16*s+15:16*s] = value;
-      assign bin_all[5*s+4:5*s] = bin;
-      assign phase_all[10*s+9:10*s] = phase;
-      assign mean_all[16*s+15:16*s] = mean;
+      assign empty[s] = (count == 5'd0);
+      assign last[s] = (count == last_count);
+      assign lookup_all[21*s+20:21*s] = {bin, value};
+      assign result_all[47*s+46:47*s] = {bin, phase, value, mean};
     end
   endgenerate
 
-  // lowest complete slot
+  // lowest slot of a mask
   function [3:0] lowest;
     input [13:0] mask;
     integer i;
@@ -172,23 +206,25 @@ module peak_select (
     end
   endfunction
 
-  assign next_slot = lowest(complete);
-  assign push_now = pushing && product_done;
-  assign push_clear = {13'd0, push_now} << push_slot;
-  assign result_value = value_all[16*push_slot +: 16];
-  assign result_mean = mean_all[16*push_slot +: 16];
-  assign result_bin = bin_all[5*push_slot +: 5];
-  assign result_phase = phase_all[10*push_slot +: 10];
+  assign next_select = complete & ~(complete - 14'd1);
+  assign push_clear = {14{finishing}} & push_select;
+  assign result = pick_result(result_all, push_select);
+  assign result_value = push_data[43:28];
+  assign result_mean = push_data[27:12];
   assign detected = ({4'd0, result_value, 4'd0} >= product);
 
-  // results are rare, so the threshold product is formed one bit a cycle
+  // the chosen slot is held one-hot and its entry is copied into the result word a cycle
+  // before the threshold product starts, so no select fans out into the compare and add;
+  // every step has a flop of its own, and results are rare, so the product takes one bit a cycle
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       complete <= 14'd0;
       pushing <= 1'b0;
-      push_slot <= 4'd0;
+      fetching <= 1'b0;
+      multiplying <= 1'b0;
+      finishing <= 1'b0;
+      push_select <= 14'd0;
       step <= 3'd0;
-      product_done <= 1'b0;
       thresh <= 8'd0;
       product <= 24'd0;
       push_valid <= 1'b0;
@@ -196,23 +232,35 @@ module peak_select (
       slots_pending <= 14'd0;
     end else begin
       push_valid <= 1'b0;
-      push_data <= {push_slot, detected, result_bin, result_phase, result_value, result_mean, sweep_count};
       if (!pushing && (complete != 14'd0)) begin
         pushing <= 1'b1;
-        push_slot <= next_slot;
+        fetching <= 1'b1;
+        push_select <= next_select;
+      end
+      if (fetching) begin
+        fetching <= 1'b0;
+        multiplying <= 1'b1;
+        push_data[63:60] <= lowest(push_select);
+        push_data[58:12] <= result;
         step <= 3'd7;
-        product_done <= 1'b0;
         thresh <= det_thresh;
         product <= 24'd0;
-      end else if (pushing && !product_done) begin
-        product <= {product[22:0], 1'b0} + (thresh[step] ? {8'd0, result_mean} : 24'd0);
+      end
+      if (multiplying) begin
+        product <= {product[22:0], 1'b0} + (thresh[7] ? {8'd0, result_mean} : 24'd0);
+        thresh <= {thresh[6:0], 1'b0};
         step <= step - 3'd1;
-        product_done <= (step == 3'd0);
-      end else if (push_now) begin
+        multiplying <= (step != 3'd0);
+        finishing <= (step == 3'd0);
+      end
+      if (finishing) begin
+        finishing <= 1'b0;
         pushing <= 1'b0;
         push_valid <= 1'b1;
+        push_data[59] <= detected;
+        push_data[11:0] <= sweep_count;
       end
-      complete <= (complete | ({13'd0, arrival_completes} << arrival_slot)) & ~push_clear;
+      complete <= (complete | (arrival_hit & last)) & ~push_clear;
       if (sweep_start) begin
         slots_pending <= sweep_slots;
       end else begin

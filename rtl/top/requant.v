@@ -16,8 +16,10 @@ module requant (
 );
 
 reg  [19:0] level [0:13];
+reg         adapt;
+reg  [15:0] threshold;
 wire [19:0] head;
-wire [15:0] threshold;
+wire [15:0] head_threshold;
 wire [15:0] size_re;
 wire [15:0] size_im;
 wire        mag_re;
@@ -29,7 +31,18 @@ wire [19:0] head_next;
 
 // slot levels rotate by one per slot sample, so level[0] always belongs to the slot at the input
 assign head = level[0];
-assign threshold = cfg_adapt ? head[19:4] : cfg_thresh;
+assign head_threshold = slot_valid ? level[1][19:4] : level[0][19:4];
+
+// the mode and the threshold of the next sample are registered here, as the register file sits far away
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        adapt <= 1'b1;
+        threshold <= 16'd64;
+    end else begin
+        adapt <= cfg_adapt;
+        threshold <= cfg_adapt ? head_threshold : cfg_thresh;
+    end
+end
 
 // |y| >= T, with ~y standing for -y - 1 when y < 0
 assign size_re = slot_re[15] ? ~slot_re : slot_re;
@@ -62,7 +75,7 @@ always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
         level[13] <= 20'd1024;
     end else if (slot_valid) begin
-        level[13] <= cfg_adapt ? head_next : head;
+        level[13] <= adapt ? head_next : head;
     end
 end
 

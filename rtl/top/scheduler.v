@@ -52,21 +52,22 @@ module scheduler (
   reg  [4:0]  bin;
   reg  [23:0] freq;
   reg  [1:0]  target;
+  reg         target_free;
+  reg         queue_room;
+  reg         slot_last_bin;
   wire        config_ok;
   wire        finish;
   wire        restart;
   wire        launch;
   wire [1:0]  clamped_nms;
   wire [3:0]  enabled_count;
-  wire        queue_room;
   wire        begin_sweep;
   wire        dispatch;
-  wire        slot_last_bin;
-  wire [13:0] remaining_next;
   wire [3:0]  next_slot;
   wire [3:0]  first_slot;
   wire        all_taken;
   wire [3:0]  load;
+  wire [1:0]  target_next;
 
   // lowest enabled slot
   function [3:0] lowest;
@@ -100,13 +101,10 @@ module scheduler (
   assign launch = ((command_start && (state == IDLE)) || restart) && config_ok;
   assign clamped_nms = (cfg_nms > cfg_capture_ms) ? cfg_capture_ms : cfg_nms;
   assign enabled_count = popcount14(cfg_slots);
-  assign queue_room = ({1'b0, queue_entries} + {2'b00, slot_total}) <= 6'd16;
   assign begin_sweep = (state == QUEUE_WAIT) && queue_room && (step_bin == first_bin);
   assign first_slot = lowest(sweep_slots);
-  assign slot_last_bin = (bin == last_bin);
-  assign remaining_next = remaining & ~(14'd1 << slot);
-  assign next_slot = lowest(remaining_next);
-  assign dispatch = (state == DISPATCH) && !job_valid[target];
+  assign next_slot = lowest(remaining);
+  assign dispatch = (state == DISPATCH) && target_free;
 
   // engine state
   always @(posedge clk or negedge rst_n) begin
@@ -140,7 +138,7 @@ module scheduler (
           end
         end
         DISPATCH: begin
-          if (dispatch && slot_last_bin && (remaining_next == 14'd0)) begin
+          if (dispatch && slot_last_bin && (remaining == 14'd0)) begin
             state <= DRAIN;
           end
         end
@@ -197,35 +195,63 @@ module scheduler (
     end
   end
 
-  // job list, slot-major and bin-ascending
+  // the queue count comes from the far corner of the die, so the room test is registered;
+  // the count only falls while a sweep waits, so a test a cycle old never overstates the room
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_room <= 1'b0;
+    end else begin
+      queue_room <= ({1'b0, queue_entries} + {2'b00, slot_total}) <= 6'd16;
+    end
+  end
+
+  // job list, slot-major and bin-ascending; remaining holds the enabled slots after the current one,
+  // and slot_last_bin is kept with bin so that no compare sits ahead of the list's selects
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       remaining <= 14'd0;
       slot <= 4'd0;
       bin <= 5'd0;
+      slot_last_bin <= 1'b1;
       freq <= 24'd0;
       target <= 2'd0;
     end else if (begin_sweep) begin
-      remaining <= sweep_slots;
+      remaining <= sweep_slots & (sweep_slots - 14'd1);
       slot <= first_slot;
       bin <= first_bin;
+      slot_last_bin <= (first_bin == last_bin);
       freq <= first_freq;
       target <= 2'd0;
     end else if (dispatch) begin
       target <= target + 2'd1;
       if (slot_last_bin) begin
-        remaining <= remaining_next;
+        remaining <= remaining & (remaining - 14'd1);
         slot <= next_slot;
         bin <= first_bin;
+        slot_last_bin <= (first_bin == last_bin);
         freq <= first_freq;
       end else begin
         bin <= bin + 5'd1;
+        slot_last_bin <= (bin + 5'd1 == last_bin);
         freq <= freq + BIN_STEP;
       end
     end
   end
 
   assign load = {4{dispatch}} & (4'd1 << target);
+
+  // the job registers sit at the partition pins, far from here, so whether the target's register
+  // is free is kept in a local flop; a load always moves the target on, so the flop only needs
+  // the next target's register and its job_ready
+  assign target_next = begin_sweep ? 2'd0 : dispatch ? target + 2'd1 : target;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      target_free <= 1'b1;
+    end else begin
+      target_free <= !(job_valid[target_next] && !job_ready[target_next]);
+    end
+  end
 
   // job registers at the partition pins
   genvar p;
