@@ -303,18 +303,25 @@ east column    2,190 to 3,290       0 to 905               ``u_tile3``, rotated 
                                                            APB, results and ``irq`` pins on the north edge
 =============  ===================  =====================  =================================================
 
-Channels between partitions are plain and 30 um wide. The two partitions of a column are mirrored
+The region boundaries above are the plan's first cut. As built, the partition is
+1,129.92 x 914.76 um, which makes the die 3,349.44 x 2,211.30 um, and the SRAM stack starts at
+y = 80 um with 90 um pin channels and a 280 um hub at mid height. Each SRAM's pin edge sits 0.8 um
+past a 7.2 um global-route cell boundary, so the router keeps capacity at the pins. The capture and
+gain registers are fixed in the first rows above the ADC keep-out, and the lockup latches under
+their ``scan_out`` pins. Channels between partitions are plain and 30 um wide. The two partitions of a column are mirrored
 against each other, so both pin groups meet at the channel between them, beside the hub. In the
 partition, ``u_sum0`` lies along the south edge and ``u_sum1`` along the north edge, both with
 their pins toward the logic between them.
 
-Sizes. Cell areas are planned as flops x 63.5 um2 (``sg13g2_sdfrbpq_1``) plus other cells x
+Sizes. The plan's areas are given first and the measured ones after. Cell areas are planned as flops x 63.5 um2 (``sg13g2_sdfrbpq_1``) plus other cells x
 11 um2. The partition plan of 3,300 flops and 12,700 other cells gives 349,000 um2, and its two
 256x64 SRAMs take 186,400 um2, so 54% utilization needs a core of about 992,000 um2
 (1,100 x 905 um). The top plan of 5,000 flops and 9,300 other cells gives 420,000 um2, and its
 seven 512x64 SRAMs and the ADC macro take 1,137,000 um2. The four partitions and their channels
 take about 4.1 mm2, and the top region of about 3.1 mm2 is then near 50% full in a die of
-3,290 x 2,190 um.
+3,290 x 2,190 um. Trial synthesis gave 361,900 um2 of partition cells with scan flops at 40
+correlators, so the partition core of 1,120.32 x 907.2 um is 54% full. The top's own cells came to
+543,000 um2 after placement, and the top region is 52.4% full.
 
 Layers and power. The partition routes signals on Metal1 to Metal5 and has its grid on Metal5
 and TopMetal1, with its supply pins on TopMetal1. The top routes signals up to TopMetal1 and has
