@@ -35,6 +35,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow replaces every flop by its scan twin and stitches two chains after global placement"
 
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode is part of the scan interface that both levels share; the partition's clock gates take their test enable from scan_en, and its reset comes from the top, whose synchronizer is bypassed in scan mode there"
+
 [files]
 synth = "build/corr_tile/results/ihp-sg13g2/corr_tile/base/1_2_yosys.v"
 odb = "build/corr_tile/results/ihp-sg13g2/corr_tile/base/6_final.odb"

@@ -1,11 +1,20 @@
 source flow/lib/macro_clock.tcl
 
-# each sum SRAM on a leaf buffer of its own, beside the registers' leaves
-attach_macro_clocks $::env(CTS_CLUSTER_SIZE)
+# The sum SRAMs hold their inputs 0.96 ns past the clock at the slow corner
+# (0.39 ns at the fast one), and their read paths have 2 ns to spare, so each
+# gets a buffer of its own one level ahead of the register leaves.
+attach_macro_clocks $::env(CTS_CLUSTER_SIZE) 1
 
 # port budgets count from the registers' mean clock arrival once the tree exists
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
+
+# Estimated parasitics put the gated branches up to 0.2 ns later than
+# extraction does, which hid 0.3 ns of hold at the SRAM inputs at the slow
+# corner. The flow repairs those inputs against 0.35 ns more uncertainty.
+set_clock_uncertainty -hold 0.4 [macro_clock_pins]
+
+# setup and hold repair at both corners
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

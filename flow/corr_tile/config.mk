@@ -50,6 +50,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = flow/corr_tile/scan.tcl
 export POST_RESIZE_TCL = flow/corr_tile/resize.tcl
+# SRAM pins take 0.6 ns of slew at the slow corner; one estimated below that read 0.62 ns once extracted
+export SLEW_MARGIN = 20
 
 # clock tree
 export CTS_CLUSTER_SIZE = 8

@@ -8,7 +8,9 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # ties shared out by name before placement, regrouped where their loads lie far apart
-regroup_tie_nets {sg13g2_tiehi L_HI sg13g2_tielo L_LO} 8 100.0
+set ties {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
+regroup_tie_nets $ties 8 100.0
+rename_tie_nets $ties
 
 # The abstract carries no antenna data, so the top's long wires into the
 # inputs are discharged here.

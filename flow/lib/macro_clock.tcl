@@ -19,6 +19,13 @@ proc detach_macro_clocks {} {
   puts "macro clock pins detached: [llength $::detached_macro_clocks]"
 }
 
+proc macro_clock_pins {} {
+  lmap entry $::detached_macro_clocks {
+    set iterm [lindex $entry 0]
+    get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+}
+
 proc clock_buffer {inst} {
   set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
   expr {$cell ne "NULL" && [$cell is_buffer]}
@@ -84,10 +91,28 @@ proc driver_iterm {net} {
   return NULL
 }
 
-# Each pin gets a leaf buffer of its own beside it, a copy of the nearest
-# leaf buffer and driven from the same branch, so that it sees the same
-# insertion delay as the registers there.
-proc attach_macro_clocks {max_fanout} {
+proc driving_net {inst} {
+  [lindex [input_iterms $inst] 0] getNet
+}
+
+proc nearest_iterm_distance {net x y} {
+  set best ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  return $best
+}
+
+# Each pin gets a buffer of its own beside it, a copy of the leaf buffers,
+# driven from the branch that lies levels_ahead levels above the leaves'
+# inputs and passes nearest the pin. With levels_ahead 0 the macro sees the
+# insertion delay of the registers there; each level more clocks it one
+# buffer earlier.
+proc attach_macro_clocks {max_fanout levels_ahead} {
   set block [ord::get_db_block]
   foreach entry $::detached_macro_clocks {
     lassign $entry iterm root_name
@@ -98,16 +123,19 @@ proc attach_macro_clocks {max_fanout} {
       set driver [driver_iterm $net]
       if {$driver eq "NULL"} continue
       set leaf [$driver getInst]
-      set branch [[lindex [input_iterms $leaf] 0] getNet]
+      set branch [driving_net $leaf]
+      for {set level 0} {$level < $levels_ahead && $branch ne "NULL"} {incr level} {
+        set upper [driver_iterm $branch]
+        set branch [expr {$upper eq "NULL" || ![clock_buffer [$upper getInst]] ? "NULL" : [driving_net [$upper getInst]]}]
+      }
       if {$branch eq "NULL" || [llength [net_loads $branch]] >= $max_fanout} continue
-      lassign [$driver getAvgXY] found dx dy
-      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      set distance [nearest_iterm_distance $branch $x $y]
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $leaf $branch]
       }
     }
     if {$best eq ""} {
-      error "no branch of $root_name has room for a leaf buffer for $label"
+      error "no branch of $root_name has room for a buffer for $label"
     }
     lassign $best distance leaf branch
 
@@ -125,7 +153,7 @@ proc attach_macro_clocks {max_fanout} {
     $iterm connect $net
     $buffer setLocation [expr {max($x - [[$leaf getMaster] getWidth], 0)}] $y
     $buffer setPlacementStatus PLACED
-    puts [format "%s: buffer %s on %s beside %s, %.1f um from it" $label [$buffer getName] \
-      [$branch getName] [$leaf getName] [ord::dbu_to_microns $distance]]
+    puts [format "%s: buffer %s on %s, %d levels ahead of the leaves, %.1f um from the pin" $label \
+      [$buffer getName] [$branch getName] $levels_ahead [ord::dbu_to_microns $distance]]
   }
 }

@@ -1,8 +1,8 @@
 # Tie cells were shared out by name before placement, so one can end up
-# driving pins hundreds of microns apart. Each tie net wider than span um
-# is given up again, and its loads are regrouped by place: nearest first, at
-# most max_fanout to a new tie cell at their centre. Detailed placement
-# legalises the new cells.
+# driving pins hundreds of microns apart. A tie net whose loads span more
+# than span um is taken apart, and its loads are regrouped by place: nearest
+# first, at most max_fanout to a new tie cell at their centre. Detailed
+# placement legalises the new cells.
 proc regroup_tie_nets {ties max_fanout span} {
   set block [ord::get_db_block]
   set limit [ord::microns_to_dbu $span]
@@ -45,7 +45,7 @@ proc regroup_tie_nets {ties max_fanout span} {
         }
         set name ${cell}_regrouped_$count
         set tie [odb::dbInst_create $block $master $name]
-        set tie_net [odb::dbNet_create $block $name]
+        set tie_net [odb::dbNet_create $block ${name}_$port]
         [$tie findITerm $port] connect $tie_net
         foreach load $group {
           [lindex $load 2] connect $tie_net
@@ -61,4 +61,23 @@ proc regroup_tie_nets {ties max_fanout span} {
     }
   }
   puts "tie cells regrouped by place: $count new, at most $max_fanout loads within $span um"
+}
+
+# A net named as an instance makes its parasitics ambiguous: SPEF readers
+# take the net's inner nodes (NET:3) for that instance's pins.
+proc rename_tie_nets {ties} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach {cell port} $ties {
+    set master [[ord::get_db] findMaster $cell]
+    foreach inst [$block getInsts] {
+      if {[$inst getMaster] ne $master} continue
+      set net [[$inst findITerm $port] getNet]
+      if {$net ne "NULL" && [$net getName] eq [$inst getName]} {
+        $net rename [$inst getName]_$port
+        incr count
+      }
+    }
+  }
+  puts "tie nets renamed apart from their cells: $count"
 }

@@ -20,9 +20,9 @@ module corr_group #(
   reg       valid;
   reg       first;
   reg [3:0] plus_i;
-  reg [3:0] minus_i;
+  reg [3:1] minus_i_high;
   reg [3:0] plus_q;
-  reg [3:0] minus_q;
+  reg [3:1] minus_q_high;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -34,12 +34,19 @@ module corr_group #(
     end
   end
 
+  // a negation keeps the low bit, so only bits 3 to 1 of the negated sample are registered
+  wire [3:0] negated_i = 4'd0 - mixed_i;
+  wire [3:0] negated_q = 4'd0 - mixed_q;
+
   always @(posedge clk) begin
     plus_i <= mixed_i;
-    minus_i <= 4'd0 - mixed_i;
+    minus_i_high <= negated_i[3:1];
     plus_q <= mixed_q;
-    minus_q <= 4'd0 - mixed_q;
+    minus_q_high <= negated_q[3:1];
   end
+
+  wire [3:0] minus_i = {minus_i_high, plus_i[0]};
+  wire [3:0] minus_q = {minus_q_high, plus_q[0]};
 
   // clock stops between samples and between jobs
   wire gated_clk;

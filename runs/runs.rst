@@ -1,0 +1,18 @@
+Runs
+====
+
+Each row is a run that decided something; its record is in this folder. Setup figures are at the
+slow corner (1.08 V, 125 C) with 5% derates and 0.25 ns uncertainty. Placement figures use
+placement parasitics and ideal clocks.
+
+===============================  =========  =========  ========  ========  =========  ========  ===  ==================  ====================
+run                              level      stage      WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area                record
+===============================  =========  =========  ========  ========  =========  ========  ===  ==================  ====================
+trial synthesis, 48 correlators  corr_tile  synthesis                                                19,813 cells        trial_synthesis.rst
+trial synthesis, 36 to 44        corr_tile  synthesis                                                17,437 cells at 40  trial_synthesis.rst
+place 1, 48 correlators          corr_tile  placement  -0.547    -2.601                              55% utilization     corr_tile_place.rst
+place 2, setup repair            corr_tile  placement  +0.029    0                                   55% utilization     corr_tile_place.rst
+place 1, no fences               top        placement  -4.331    -104.4                                                  melaka_acq_place.rst
+place 2, fences                  top        placement  -1.401    -39.9                0              52.4% utilization   melaka_acq_place.rst
+place 3, RTL timing fixes        top        placement  -0.001    -0.004                              52.4% utilization   melaka_acq_place.rst
+===============================  =========  =========  ========  ========  =========  ========  ===  ==================  ====================
