@@ -7,24 +7,32 @@ the ADC gain, splits the band into the 14 frequency slots with a polyphase chann
 `corr_tile` search every slot and Doppler bin over all 1,022 half-chip code phases. The best peak
 of each slot leaves on a 64-bit valid/ready link.
 
-![placed partition corr_tile](runs/corr_tile_place.png)
+![placed top level](runs/melaka_acq_place.png)
 
 **Status: not signed off.** Both levels are synthesized and placed at full size on their
-floorplans. No level has been routed or run through a whole `signoff run` yet. Open items are
-listed in `signoff/pending` and below.
+floorplans at 117 MHz. The partition is also routed to GDS with its timing views, and its whole
+`signoff run` is listed below. The top is not yet routed. Open items are in `signoff/pending` and
+at the end of this page.
 
 ## Targets and results
 
+Figures name the run that made them (records in `runs/`). Results are from commit 80da329 and
+later unless a row says otherwise.
+
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 117 MHz (8.547 ns), slow corner, OCV 5% | placed setup WNS +0.029 ns (`corr_tile`) | runs/corr_tile_place.rst |
-| APB clock | 50 MHz, asynchronous | constrained; not yet timed after placement | |
+| core clock, partition | 117 MHz (8.547 ns), slow corner, 5% OCV | placed WNS +0.442 ns; routed setup met in sign-off | runs/corr_tile_place.rst, runs/corr_tile_route.rst |
+| core clock, top | 117 MHz | placed WNS -0.001 ns (reset recovery before the tree), TNS -0.004 ns | runs/melaka_acq_place.rst |
+| ADC sample bus | 65% budget (5.55 ns), 2.2 ns to the capture register | +1.818 ns slack at placement, registers 23 to 81 um from the pins | runs/melaka_acq_place.rst |
+| ADC gain code | 65% budget | +2.355 ns slack at placement | runs/melaka_acq_place.rst |
 | partition size | about 16,000 cells | 16,642 logic cells at `NUM_CORR` 40 | runs/trial_synthesis.rst |
 | top size | about 15,000 cells of its own | 21,756 logic cells | runs/trial_synthesis.rst |
-| job time, 3 ms | ceil(1022/`NUM_CORR`) x 3,375 | 87,750 cycles (bench) | signoff bench |
-| full sweep | about 5.5 M cycles at 48 correlators | 6.49 M cycles (55.5 ms) at 40, computed | |
-| utilization | 52% top, 54% partition | see runs/ | |
-| static IR drop | 3% per digital rail, 2% on AVDD | not run | |
+| job time, 3 ms | ceil(1022/`NUM_CORR`) x 3,375 | 87,750 cycles (top bench, workload run) | signoff bench |
+| full sweep | 5.5 M cycles at 48 correlators | 6.49 M cycles (55.5 ms) at 40, computed | |
+| utilization | 52% top, 54% partition | 52.4% top, 54% partition core at floorplan | runs/ |
+| centre column routing | no overflow | 0 overflow at global route | runs/melaka_acq_place.rst |
+| static IR drop | 3% per rail (1% partition, 2% top), 2% on AVDD | partition within its 1% in sign-off; top and AVDD not run | runs/corr_tile_route.rst |
+| hold at the fast corner | met | partition met in sign-off; top not run | runs/corr_tile_route.rst |
 
 ## Using it
 
@@ -37,6 +45,8 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make ci` | the landing checks (the test command): function checks with coverage and mutants at both levels, the partition and top flows through global placement with their checks, early sign-off, the project's own tests |
 | `make sim-tile`, `make sim-top` | the benches in Verilator |
 | `make sim-tile-param` | the partition at `NUM_CORR` 32, 44, 48, 60 and 64 against the model |
+| `make corr_tile-final`, `make corr_tile-abstract` | the routed partition, its GDS and timing views |
+| `make check-xprop-LEVEL`, `make check-scan-LEVEL` | the four-state reset check and the scan shift check |
 | `make corr_tile-place`, `make melaka_acq-place` | synthesis to detailed placement of one level |
 | `python3 model/test_model.py` | the reference model's self-tests |
 
@@ -58,6 +68,11 @@ Build results go to `build/`, which is never committed.
 
 ## Open items
 
-- No level is routed; clock trees, routing, GDS, power, IR drop and the whole `signoff run` are
-  still to come.
+- The top level is placed only: its scan chains are not stitched, and clock tree, routing, GDS,
+  power, IR drop and its whole `signoff run` are still to come, as are flat timing across both
+  levels and the AVDD IR result.
 - The locked job-time goal is the one for 48 correlators (see `signoff/pending`).
+- The ADC views carry the sheet's single timing figure at every corner, so the macro is derated
+  10% as a typical-only view, and its minimum clock-to-out is 0 ns until the analog team gives a
+  figure. The sheet names no analog input pins, so the views carry none.
+- RTL freeze is not declared yet.
