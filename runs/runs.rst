@@ -15,4 +15,6 @@ place 2, setup repair            corr_tile  placement  +0.029    0              
 place 1, no fences               top        placement  -4.331    -104.4                                                  melaka_acq_place.rst
 place 2, fences                  top        placement  -1.401    -39.9                0              52.4% utilization   melaka_acq_place.rst
 place 3, RTL timing fixes        top        placement  -0.001    -0.004                              52.4% utilization   melaka_acq_place.rst
+route 1, 40 correlators          corr_tile  sign-off   met       0         -0.110     0              57.4% utilization   corr_tile_route.rst
+route 2, SRAM clocks             corr_tile  sign-off   +1.087    0         +0.070     0         0    57.4% utilization   corr_tile_route.rst
 ===============================  =========  =========  ========  ========  =========  ========  ===  ==================  ====================

@@ -11,7 +11,7 @@ of each slot leaves on a 64-bit valid/ready link.
 
 **Status: not signed off.** Both levels are synthesized and placed at full size on their
 floorplans at 117 MHz. The partition is also routed to GDS with its timing views, and its whole
-`signoff run` is listed below. The top is not yet routed. Open items are in `signoff/pending` and
+`signoff run` ends SIGNOFF OPEN with only the first `record` row open. The top is not yet routed. Open items are in `signoff/pending` and
 at the end of this page.
 
 ## Targets and results
@@ -21,7 +21,7 @@ later unless a row says otherwise.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 117 MHz (8.547 ns), slow corner, 5% OCV | placed WNS +0.442 ns; routed setup met in sign-off | runs/corr_tile_place.rst, runs/corr_tile_route.rst |
+| core clock, partition | 117 MHz (8.547 ns), slow corner, 5% OCV | placed WNS +0.442 ns; signed-off setup +1.087 ns, hold +0.070 ns at fast | runs/corr_tile_place.rst, runs/corr_tile_route.rst |
 | core clock, top | 117 MHz | placed WNS -0.001 ns (reset recovery before the tree), TNS -0.004 ns | runs/melaka_acq_place.rst |
 | ADC sample bus | 65% budget (5.55 ns), 2.2 ns to the capture register | +1.818 ns slack at placement, registers 23 to 81 um from the pins | runs/melaka_acq_place.rst |
 | ADC gain code | 65% budget | +2.355 ns slack at placement | runs/melaka_acq_place.rst |
@@ -31,8 +31,8 @@ later unless a row says otherwise.
 | full sweep | 5.5 M cycles at 48 correlators | 6.49 M cycles (55.5 ms) at 40, computed | |
 | utilization | 52% top, 54% partition | 52.4% top, 54% partition core at floorplan | runs/ |
 | centre column routing | no overflow | 0 overflow at global route | runs/melaka_acq_place.rst |
-| static IR drop | 3% per rail (1% partition, 2% top), 2% on AVDD | partition within its 1% in sign-off; top and AVDD not run | runs/corr_tile_route.rst |
-| hold at the fast corner | met | partition met in sign-off; top not run | runs/corr_tile_route.rst |
+| static IR drop | 3% per rail (1% partition, 2% top), 2% on AVDD | partition 0.05%; top and AVDD not run | runs/corr_tile_route.rst |
+| hold at the fast corner | met | partition +0.070 ns; top not run | runs/corr_tile_route.rst |
 
 ## Using it
 
