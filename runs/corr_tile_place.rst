@@ -31,3 +31,6 @@ run                 WNS (ns)     TNS (ns)
 
 Registering the ``first`` flag once per few correlators would remove this path altogether. It was
 left as it is because the partition meets timing after routing (``corr_tile_route.rst``).
+
+The picture ``corr_tile_place.png`` shows the placement at 48 correlators, with the two SRAMs on the
+west side and the pin group at the south end of the east edge.
