@@ -49,3 +49,7 @@ workload, static drop 0.05% against the partition's 1% share, clock slew 69.5 ps
 
 Not checked: metal density (no density fill yet), and antennas on the top's wires into the block,
 since its abstract carries no antenna data.
+
+A third whole run with ``--record`` wrote ``runs/signoff.csv`` and passed 28 checks with the same
+figures. It failed only because the pending row for ``record`` had nothing left under it, so the
+row was removed. No run since then has shown ``SIGNOFF PASS``.

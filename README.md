@@ -11,7 +11,7 @@ of each slot leaves on a 64-bit valid/ready link.
 
 **Status: not signed off.** Both levels are synthesized and placed at full size on their
 floorplans at 117 MHz. The partition is also routed to GDS with its timing views, and its whole
-`signoff run` ends SIGNOFF OPEN with only the first `record` row open. The top is not yet routed. Open items are in `signoff/pending` and
+`signoff run` with `--record` passed every check but one: the pending row for `record`, which that run made stale and which is now removed. A whole run that shows `SIGNOFF PASS` for the partition has not been made yet. The top is not yet routed. Open items are in `signoff/pending` and
 at the end of this page.
 
 ## Targets and results
