@@ -1,42 +1,124 @@
 source flow/lib/macro_clock.tcl
 
 # The ADC's samples may change right at its clock edge (a minimum
-# clock-to-output of 0 ns), and its gain inputs must hold 0.1 ns past it, so
-# the ADC takes its clock beside the capture registers' own leaf buffer, from
-# the same branch as the leaf with the most sample registers. It then sees its
-# edge with them, and the gain code, which has more setup to spare, takes the
-# hold repair.
+# clock-to-output of 0 ns), and its gain inputs must hold 0.1 ns past it.
+# With the sample registers on two leaves 0.5 ns apart, hold repair put delay
+# cells on three sample bits and they missed setup by 1.2 ns. The ADC and its
+# 15 registers now take two leaf buffers side by side on one branch near them:
+# the first drives the ADC and seven sample registers, the second the other
+# two and the six gain registers, within the fanout limit of 8.
 set block [ord::get_db_block]
 set macros {}
+set adc_clock ""
 foreach entry $::detached_macro_clocks {
   lassign $entry iterm root
-  if {[[[$iterm getInst] getMaster] getName] ne "fe_adc"} {
+  if {[[[$iterm getInst] getMaster] getName] eq "fe_adc"} {
+    set adc_clock $entry
+  } else {
     lappend macros $entry
-    continue
   }
-  set leaves [dict create]
-  foreach inst [$block getInsts] {
-    if {![string match u_capture/smp_* [$inst getName]] || [$inst findITerm CLK] eq "NULL"} continue
-    set leaf_buffer [[driver_iterm [[$inst findITerm CLK] getNet]] getInst]
-    if {[clock_buffer $leaf_buffer]} {
-      dict incr leaves [$leaf_buffer getName]
+}
+if {$adc_clock eq ""} {
+  error "the ADC clock pin was not taken off the tree"
+}
+lassign $adc_clock adc_iterm root
+set sample_pins {}
+set gain_pins {}
+foreach entry $::capture_clocks {
+  set iterm [lindex $entry 0]
+  if {[string match *adc_gain* [[$iterm getInst] getName]]} {
+    lappend gain_pins $iterm
+  } else {
+    lappend sample_pins $iterm
+  }
+}
+# the sample registers stand in one row, so the first leaf takes the seven nearest the ADC's clock pin
+lassign [$adc_iterm getAvgXY] found adc_x adc_y
+set sample_pins [lsort -command [list apply {{adc_x a b} {
+  expr {abs([lindex [$a getAvgXY] 1] - $adc_x) - abs([lindex [$b getAvgXY] 1] - $adc_x)}}} $adc_x] $sample_pins]
+set groups [list [concat [list $adc_iterm] [lrange $sample_pins 0 6]] [concat [lrange $sample_pins 7 end] $gain_pins]]
+
+# the branch one level above the leaves with room for two more loads, nearest the pins' centre
+set sum_x 0
+set sum_y 0
+foreach iterm [concat {*}$groups] {
+  lassign [$iterm getAvgXY] found x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set centre_x [expr {$sum_x / [llength [concat {*}$groups]]}]
+set centre_y [expr {$sum_y / [llength [concat {*}$groups]]}]
+set best ""
+foreach net [ungated_leaf_nets [$block findNet $root]] {
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL"} continue
+  set leaf [$driver getInst]
+  set branch [driving_net $leaf]
+  if {$branch eq "NULL" || [llength [net_loads $branch]] > $::env(CTS_CLUSTER_SIZE) - 2} continue
+  set distance [nearest_iterm_distance $branch $centre_x $centre_y]
+  if {$best eq "" || $distance < [lindex $best 0]} {
+    set best [list $distance $leaf $branch]
+  }
+}
+if {$best eq ""} {
+  error "no branch of $root has room for the capture leaf buffers"
+}
+lassign $best distance leaf branch
+set index 0
+foreach group $groups {
+  set master [$leaf getMaster]
+  set buffer [odb::dbInst_create $block $master clkbuf_capture_$index]
+  set net [odb::dbNet_create $block clknet_capture_$index]
+  $net setSigType CLOCK
+  foreach pin [$buffer getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $branch
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
     }
   }
-  set branch ""
-  foreach {name count} [lsort -stride 2 -index 1 -integer -decreasing $leaves] {
-    set leaf_buffer [$block findInst $name]
-    set net [driving_net $leaf_buffer]
-    if {[llength [net_loads $net]] < $::env(CTS_CLUSTER_SIZE)} {
-      set branch $net
-      break
-    }
+  # above the register rows, in their fence: below them lies the ADC's keep-out
+  set sum_x 0
+  set top_y 0
+  foreach iterm $group {
+    $iterm connect $net
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    set top_y [expr {max($top_y, $y)}]
   }
-  if {$branch eq ""} {
-    error "no capture register branch has room for the ADC clock buffer"
+  $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$top_y + [ord::microns_to_dbu 8.0]}]
+  $buffer setPlacementStatus PLACED
+  puts [format "capture leaf %s on %s (%.1f um from the pins' centre): %s" [$buffer getName] [$branch getName] \
+    [ord::dbu_to_microns $distance] [join [lmap iterm $group {string map {\\ {}} [[$iterm getInst] getName]}] ", "]]
+  incr index
+}
+
+# A sample buffer's read data (6.8 ns from its clock at the slow corner)
+# goes to registers behind its port's read clock gate, whose branch the tree
+# builder makes about 1 ns earlier than the register leaves. One level ahead
+# of those leaves, the read path missed setup by 0.37 ns at global route.
+# Each sample buffer now takes a buffer on the net that clocks its read gate,
+# so the read registers see its edge plus the gate's own branch. Its write
+# inputs come from registers on the later leaves and gain hold margin.
+set detached $::detached_macro_clocks
+foreach entry $macros {
+  lassign $entry iterm root
+  set label [[$iterm getInst] getName]
+  if {![regexp {^u_sample_buffer/u_sbuf(\d+)/u_macro$} $label -> index]} {
+    error "$label is no sample buffer"
   }
-  set master [$leaf_buffer getMaster]
-  set buffer [odb::dbInst_create $block $master clkbuf_macro_u_adc_CLK]
-  set net [odb::dbNet_create $block clknet_macro_u_adc_CLK]
+  set gate [$block findInst u_sample_buffer/u_port$index/u_read_gate/u_cell]
+  if {$gate eq "NULL"} {
+    error "$label has no read clock gate u_sample_buffer/u_port$index/u_read_gate/u_cell"
+  }
+  set branch [[$gate findITerm CLK] getNet]
+  if {[llength [net_loads $branch]] >= $::env(CTS_CLUSTER_SIZE)} {
+    error "[$branch getName], the read gate's clock of $label, has no room for another load"
+  }
+  set leaf [[driver_iterm $branch] getInst]
+  set name [regsub -all {[^A-Za-z0-9_]} $label/[[$iterm getMTerm] getName] _]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_$name]
+  set net [odb::dbNet_create $block clknet_macro_$name]
   $net setSigType CLOCK
   foreach pin [$buffer getITerms] {
     if {[$pin isInputSignal]} {
@@ -47,15 +129,11 @@ foreach entry $::detached_macro_clocks {
   }
   $iterm connect $net
   lassign [$iterm getAvgXY] found x y
-  $buffer setLocation [expr {max($x - [$master getWidth], 0)}] $y
+  $buffer setLocation [expr {max($x - [[$leaf getMaster] getWidth], 0)}] $y
   $buffer setPlacementStatus PLACED
-  puts "u_adc/CLK: buffer [$buffer getName] on [$branch getName], beside the capture registers' leaf [$leaf_buffer getName]"
+  puts [format "%s: buffer %s on %s, the net of its read gate's clock, %.1f um from the pin" \
+    $label [$buffer getName] [$branch getName] [ord::dbu_to_microns [nearest_iterm_distance $branch $x $y]]]
 }
-
-# sample buffers one level ahead of the register leaves, as in the partition
-set detached $::detached_macro_clocks
-set ::detached_macro_clocks $macros
-attach_macro_clocks $::env(CTS_CLUSTER_SIZE) 1
 
 # The core reset register drives every register's reset pin through a deep
 # buffer tree and sat in the tree's late tail (4.7 ns against a mean of

@@ -39,3 +39,25 @@ if {[info commands ::detailed_placement_unfenced] eq ""} {
     ::detailed_placement_unfenced {*}$args
   }
 }
+
+# The fences have done their work once the cells are placed. Kept, they bar
+# the clock buffers, hold buffers and antenna diodes of later stages from the
+# fenced rows where their nets lie: the legalizer put clock buffers up to
+# 1.5 mm from their loads (1.1 ns of skew between neighbouring registers at
+# the fast corner), and at global routing found no site for hold buffers and
+# diodes in the pin channels between the sample buffers (DPL-0036). Without
+# them each placed cell stays where it is unless a new one needs its site.
+proc ::drop_fences {} {
+  set block [ord::get_db_block]
+  set fences [llength [$block getRegions]]
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
+  if {[llength [$block getRegions]] || [llength [$block getGroups]]} {
+    utl::error FLW 30 "fences remain after their removal"
+  }
+  puts "fences: $fences removed"
+}

@@ -2,6 +2,9 @@
 set ::env(DETAIL_PLACEMENT_ARGS) {-max_displacement {1200 600}}
 source flow/melaka_acq/join_fences.tcl
 
+# the fences are gone since the clock tree stage; this only makes sure
+::drop_fences
+
 # hold repair after global routing works with the shorter delay cells, as after the tree
 set_dont_use [get_lib_cells */sg13g2_dlygate4sd3_1]
 
@@ -11,9 +14,10 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
+set block [ord::get_db_block]
+
 # The partitions' abstract carries no antenna data, so a diode sits beside
 # each partition input and beside each gate that a partition output drives.
-set block [ord::get_db_block]
 set master [[ord::get_db] findMaster sg13g2_antennanp]
 set core [$block getCoreArea]
 set count 0
