@@ -81,3 +81,52 @@ placement left full. The next placement must leave room there.
 Still open: 465 registers sit in the tree's late tail (4.25 to 5.12 ns), mostly between the
 sample buffers in the centre column, where trunk buffers were legalized up to 950 um from their
 loads.
+
+Tree 5: fences dropped before the tree
+--------------------------------------
+
+Read on tree 4 at the fast corner: a scan path inside the DFT engine (``acc_im[1]`` to
+``product_last``) had 1.1 ns of skew between neighbouring registers, and hold repair put eight
+delay cells on ``acc_im[1]``'s output, which its functional path shares (-0.52 ns at the slow
+corner). The leaf buffer of the later register took 0.62 ns. Measured by
+``build/melaka_acq/debug/clkdist.tcl`` (a debug script, not committed), 176 of the tree's 1,530
+buffers stood over 100 um from the centre of their loads, up to 1.5 mm. The tree builder had put
+them near their loads; the legalizer then found them outside the fences that they sat in and
+moved them to the nearest unfenced rows, at the edges of the sample-buffer column and the feed
+fences.
+
+The same tree, built again from the same placement and legalized with the fences removed, gave
+register clock latencies of 3.135 to 3.709 ns (5th to 95th percentile, slow corner, placement
+parasitics, before the macro and capture clocks are attached). Moving every buffer to the centre
+of its loads instead (tried as ``clock_place.tcl``, not kept) widened that to 3.479 to 4.543 ns,
+since the tree builder had balanced its own routes.
+
+Tree 5 therefore removes the fences at the start of the tree stage (they have done their work in
+global placement) and makes two more changes:
+
+- The ADC and its 15 sample and gain registers leave the tree before it is built and then hang on
+  two leaf buffers side by side on one branch next to them: the ADC clock and seven sample
+  registers on the first, the other two sample registers and the six gain registers on the
+  second, within the fanout limit of 8.
+- At global route of tree 4, the worst setup path ran from the top sample buffer's read data
+  (6.8 ns from its clock at the slow corner) to read registers behind its port's clock gate, whose
+  branch the tree builder had made about 1 ns earlier than the register leaves. Each sample
+  buffer now takes a buffer on the net that clocks its own read gate.
+
+Single-corner functional check (``build/melaka_acq/debug/cts_check.tcl``: functional SDC, one
+corner loaded, placement parasitics) on the tree-stage database of flow variant ``capture``, whose
+inputs equal those of ``base``:
+
+===============================  ==========  ==========
+figure                           tree 4      tree 5
+===============================  ==========  ==========
+flow setup after repair (ns)     -0.231      +0.140
+functional WNS, slow (ns)        -1.207      -0.083
+functional TNS, slow (ns)        -35.2       -0.083
+reset recovery, worst (ns)       -0.501      +0.06
+hold at the fast corner (ns)     -0.107      -0.025
+===============================  ==========  ==========
+
+The one slow endpoint is a channelizer history register (``g_line[12]``); the fast hold misses are
+two output ports, ``res_data[18]`` and ``res_data[16]`` (-0.03 and -0.01 ns). Global route of tree 5 in variant ``capture``: 0 overflow,
+Metal2 43.4%, Metal3 40.7%, 3.75 m of wire, and its repair ended at +0.027 ns of flow setup.

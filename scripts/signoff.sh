@@ -6,7 +6,8 @@ cd "$(dirname "$0")/.."
 
 out=build/signoff
 mkdir -p "$out"
-jobs=${SIGNOFF_JOBS:-8}
+jobs=${SIGNOFF_JOBS:-6}
+tile_jobs=${SIGNOFF_TILE_JOBS:-4}
 tile=build/corr_tile/results/ihp-sg13g2/corr_tile/base
 top=build/melaka_acq/results/ihp-sg13g2/melaka_acq/base
 rm -f "$out"/*.result
@@ -27,18 +28,18 @@ step() {
 step build-corr_tile make corr_tile-abstract corr_tile-final-arrivals
 step build-melaka_acq make melaka_acq-final
 
-# sign-off, one level after the other
-step signoff-corr_tile signoff run signoff/corr_tile.toml -j "$jobs" --record --out "$out/corr_tile"
-step signoff-melaka_acq signoff run signoff/melaka_acq.toml -j "$jobs" --record --out "$out/melaka_acq"
-
-# the project's own checks on the final databases
-step scan-corr_tile python3 scripts/check_scan.py corr_tile --db "$tile/6_final.odb"
-step scan-melaka_acq python3 scripts/check_scan.py melaka_acq --db "$top/6_final.odb" --partition-db "$tile/6_final.odb"
-step xprop-corr_tile make check-xprop-corr_tile XPROP_NETLIST="$tile/6_final.v"
-step xprop-melaka_acq make check-xprop-melaka_acq XPROP_NETLIST="$top/6_final.v" XPROP_PARTITION_NETLIST="$tile/6_final.v"
-step floorplan make check-floorplan-final
-step flat-timing make flat-timing
-step avdd-ir make avdd-ir AVDD_IR_ODB="$top/6_final.odb"
+# Sign-off of both levels and the checks that read only the final databases
+# run side by side; the drop shares read both sign-off runs' reports.
+step signoff-corr_tile signoff run signoff/corr_tile.toml -j "$tile_jobs" --record --out "$out/corr_tile" &
+step signoff-melaka_acq signoff run signoff/melaka_acq.toml -j "$jobs" --record --out "$out/melaka_acq" &
+step scan-corr_tile python3 scripts/check_scan.py corr_tile --db "$tile/6_final.odb" &
+step scan-melaka_acq python3 scripts/check_scan.py melaka_acq --db "$top/6_final.odb" --partition-db "$tile/6_final.odb" &
+step xprop-corr_tile make check-xprop-corr_tile XPROP_NETLIST="$tile/6_final.v" &
+step xprop-melaka_acq make check-xprop-melaka_acq XPROP_NETLIST="$top/6_final.v" XPROP_PARTITION_NETLIST="$tile/6_final.v" &
+step floorplan make check-floorplan-final &
+step flat-timing make flat-timing &
+step avdd-ir make avdd-ir AVDD_IR_ODB="$top/6_final.odb" &
+wait
 step drop-shares make drop-shares DROP_SHARES_FROM="$out/corr_tile $out/melaka_acq"
 
 cat "$out"/*.result
