@@ -52,7 +52,8 @@
       "+test=backpressure +seed=5",
       "+test=late +seed=6",
       "+test=reset +seed=7",
-      "+test=random +seed=8"
+      "+test=random +seed=8",
+      "+test=stall +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

@@ -38,11 +38,13 @@ module corr_tile_checker #(
 
   // run settings
   string test;
+  string case_name;
   string cases;
   string folder;
   integer seed;
   real period_ns;
   integer latency;
+  integer late_span;
   integer ready_mode;
   integer strict_timing;
   integer print_figure;
@@ -76,6 +78,7 @@ module corr_tile_checker #(
   reg [11:0] pending_addr [0:MAX_PENDING-1];
   integer pending_count;
   integer last_due;
+  integer late_answers;
   integer last_result;
   integer results_since_reset;
   integer idle_cycles;
@@ -163,6 +166,7 @@ module corr_tile_checker #(
     void'($value$plusargs("period_ns=%f", period_ns));
 
     latency = 0;
+    late_span = 0;
     ready_mode = READY_ALWAYS;
     strict_timing = 1;
     print_figure = 0;
@@ -177,6 +181,9 @@ module corr_tile_checker #(
     end else if (test == "edges") begin
     end else if (test == "late") begin
       latency = 8;
+    end else if (test == "stall") begin
+      late_span = 48;
+      strict_timing = 0;
     end else if (test == "backpressure") begin
       ready_mode = READY_PATTERN;
       strict_timing = 0;
@@ -195,7 +202,7 @@ module corr_tile_checker #(
       $finish;
     end
     void'($value$plusargs("latency=%d", latency));
-    watchdog_limit = MS_CYCLES * 3 + stall_long + 5000;
+    watchdog_limit = (MS_CYCLES * 3 + stall_long + 5000) * (late_span != 0 ? 3 : 1);
 
     rng = 32'h9E3779B9 ^ seed;
     if (rng == 32'd0)
@@ -204,7 +211,9 @@ module corr_tile_checker #(
       image[i] = 64'hA5A5_5A5A_C3C3_3C3C;
     for (int i = 0; i < MAX_JOBS; i++)
       jobs[i] = 100'd0;
-    folder = {cases, "/tile_", test};
+    // the stall run serves the late run's image and jobs
+    case_name = test == "stall" ? "late" : test;
+    folder = {cases, "/tile_", case_name};
     $readmemh({folder, "/image.hex"}, image);
     $readmemh({folder, "/jobs.hex"}, jobs);
     job_count = 0;
@@ -220,6 +229,7 @@ module corr_tile_checker #(
     accept_count = 0;
     result_pos = 0;
     results_total = 0;
+    late_answers = 0;
     last_result = 0;
     idle_cycles = 0;
     short_stall = 1;
@@ -304,12 +314,20 @@ module corr_tile_checker #(
         if (pending_count == MAX_PENDING)
           fail("bench response queue full");
         pending_addr[pending_count] = smp_addr;
-        pending_due[pending_count] = latency == 0 ? cycle + 1 + next_random(rng) % 8 : cycle + latency;
+        if (late_span != 0)
+          pending_due[pending_count] = cycle + 1 + next_random(rng) % late_span;
+        else if (latency == 0)
+          pending_due[pending_count] = cycle + 1 + next_random(rng) % 8;
+        else
+          pending_due[pending_count] = cycle + latency;
         rng = next_random(rng);
         if (pending_due[pending_count] <= last_due)
           pending_due[pending_count] = last_due + 1;
-        if (pending_due[pending_count] > cycle + 8)
-          fail("bench cannot answer within 8 cycles");
+        if (pending_due[pending_count] > cycle + 8) begin
+          if (late_span == 0)
+            fail("bench cannot answer within 8 cycles");
+          late_answers = late_answers + 1;
+        end
         last_due = pending_due[pending_count];
         pending_count = pending_count + 1;
         outstanding = outstanding + 1;
@@ -478,7 +496,7 @@ module corr_tile_checker #(
         tail_left = tail_left - 1;
         if (tail_left == 0) begin
           done = 1;
-          $display("%0d results, %0d cycles", results_total, cycle);
+          $display("%0d results, %0d cycles, %0d answers later than 8 cycles", results_total, cycle, late_answers);
           $display("FIGURE cycles %0d", cycle);
           $display("BENCH PASS");
           $finish;

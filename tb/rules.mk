@@ -10,7 +10,7 @@ TILE_CASES := $(wildcard tests/cases/tile_*/*.hex)
 TILE_VERILATOR := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4
 
 # runs of the sign-off bench, as test:seed
-TILE_TB_RUNS := smoke:1 workload:2 slots:3 edges:4 backpressure:5 late:6 reset:7 random:8
+TILE_TB_RUNS := smoke:1 workload:2 slots:3 edges:4 backpressure:5 late:6 reset:7 random:8 stall:9
 TILE_PARAM_SIZES := 32 44 48 60 64
 
 .PHONY: sim-tile sim-tile-param tile-cases
