@@ -2,7 +2,8 @@ FLAT_DIR = build/flat_timing
 FLAT_PLATFORM = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2
 FLAT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 FLAT_TILE = build/corr_tile/results/ihp-sg13g2/corr_tile/base
-FLAT_TOP = build/melaka_acq/results/ihp-sg13g2/melaka_acq/base
+# the top after its ECO round once that exists, else the flow's own stages
+FLAT_TOP = $(if $(wildcard $(ECO_RESULTS)/6_final.odb),$(ECO_RESULTS),build/melaka_acq/results/ihp-sg13g2/melaka_acq/base)
 
 # The routed top once it exists, the placed one with estimated parasitics until then. Another
 # stage's database can be named (FLAT_TOP_DB=.../4_cts.odb); clocks propagate from the clock tree stage on.

@@ -1,6 +1,6 @@
 POWER_CHECKS = build/power_checks
 TOP_BASE = build/melaka_acq/results/ihp-sg13g2/melaka_acq/base
-AVDD_IR_ODB ?= $(if $(wildcard $(TOP_BASE)/6_final.odb),$(TOP_BASE)/6_final.odb,$(TOP_BASE)/3_place.odb)
+AVDD_IR_ODB ?= $(firstword $(wildcard $(ECO_RESULTS)/6_final.odb $(TOP_BASE)/6_final.odb) $(TOP_BASE)/3_place.odb)
 AVDD_IR = OMP_NUM_THREADS=4 OPENBLAS_NUM_THREADS=4 openroad -python -exit scripts/avdd_ir.py
 
 # the record run leaves ir_drop_pct out of runs/signoff.csv, so the sign-off folders are read after it

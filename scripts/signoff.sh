@@ -9,7 +9,7 @@ mkdir -p "$out"
 jobs=${SIGNOFF_JOBS:-6}
 tile_jobs=${SIGNOFF_TILE_JOBS:-4}
 tile=build/corr_tile/results/ihp-sg13g2/corr_tile/base
-top=build/melaka_acq/results/ihp-sg13g2/melaka_acq/base
+top=build/melaka_acq/results/ihp-sg13g2/melaka_acq/eco
 rm -f "$out"/*.result
 
 step() {
@@ -26,7 +26,7 @@ step() {
 
 # layouts
 step build-corr_tile make corr_tile-abstract corr_tile-final-arrivals
-step build-melaka_acq make melaka_acq-final
+step build-melaka_acq make melaka_acq-eco
 
 # Sign-off of both levels and the checks that read only the final databases
 # run side by side; the drop shares read both sign-off runs' reports.

@@ -90,13 +90,23 @@ reason = "both resets assert asynchronously and are released through reset synch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.request", "u_apb_regs.ack", "u_apb_regs.core_up", "u_apb_regs.irq_pending"]
+from = ["u_apb_regs.request", "u_apb_regs.ack", "u_apb_regs.core_up", "u_reg_file.irq_pending"]
 reason = "four-phase request and acknowledge between pclk and clk, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.hold_index", "u_apb_regs.hold_write", "u_apb_regs.hold_wdata", "u_apb_regs.read_hold"]
 reason = "address, data and read data are held stable while the request or acknowledge that qualifies them is high"
+
+[[allow]]
+what = "latch"
+names = ["u_scan_latch0.u_latch", "u_scan_latch1.u_latch", "u_scan_latch2.u_latch", "u_scan_latch3.u_latch", "u_scan_latch4.u_latch", "u_scan_latch5.u_latch", "u_scan_latch6.u_latch", "u_scan_latch7.u_latch"]
+reason = "lockup latches where chains 0 to 7 leave a partition; each is open while clk is low, so the partition's last flop and the top's first flop never shift on the same edge"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[29]"]
+reason = "registers are 32 bits wide on word addresses, so the two byte-offset bits are not decoded, and no register of the map uses bit 29"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -106,5 +116,5 @@ reason = "the flow replaces every flop by its scan twin and stitches the chains 
 
 [files]
 synth = "build/melaka_acq/results/ihp-sg13g2/melaka_acq/base/1_2_yosys.v"
-odb = "build/melaka_acq/results/ihp-sg13g2/melaka_acq/base/6_final.odb"
-gds = "build/melaka_acq/results/ihp-sg13g2/melaka_acq/base/6_final.gds"
+odb = "build/melaka_acq/results/ihp-sg13g2/melaka_acq/eco/6_final.odb"
+gds = "build/melaka_acq/results/ihp-sg13g2/melaka_acq/eco/6_final.gds"

@@ -6,43 +6,9 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(VIEW_DB)
 
-# Parasitics from the kit's rules, with the capacitance spread of the corner.
-# The flow's RC setup, stored in the database, gives vias 2 ohm for its
-# estimates; extraction takes each cut layer's resistance from the technology
-# LEF, as sign-off does.
-set stream [open $::env(TECH_LEF)]
-set layer ""
-set cuts 0
-foreach line [split [read $stream] \n] {
-  if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
-    set layer $name
-  } elseif {[regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms] && $layer ne ""} {
-    set tech_layer [[ord::get_db_tech] findLayer $layer]
-    if {$tech_layer ne "NULL" && [$tech_layer getType] eq "CUT"} {
-      $tech_layer setResistance $ohms
-      incr cuts
-    }
-  }
-}
-close $stream
-if {$cuts < 5} {
-  error "$::env(TECH_LEF) gave the resistance of only $cuts cut layers"
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(VIEW_DIR)/$::env(DESIGN_NAME)_$corner.spef
-write_spef $spef.raw
-set stream [open $spef.raw]
-set text [read $stream]
-close $stream
-file delete $spef.raw
-set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
-if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
-  error "$spef has no capacitance unit of 1 pF to scale"
-}
-set stream [open $spef w]
-puts -nonewline $stream $text
-close $stream
+# parasitics as sign-off extracts them
+source flow/lib/extract.tcl
+set spef [dict get [extract_corners [list $corner] $::env(VIEW_DIR)/$::env(DESIGN_NAME)] $corner]
 read_spef $spef
 
 # The top's own cells drive these pins, so the port driving cell of the

@@ -16,7 +16,9 @@ TILE_DIR ?= $(if $(wildcard $(TILE_BUILT)/corr_tile.lef),$(TILE_BUILT),build/mel
 export TILE_LEF = $(TILE_DIR)/corr_tile.lef
 export ADC_LEF = views/fe_adc.lef
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SBUF_SRAM).lef $(ADC_LEF) $(TILE_LEF)
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SBUF_SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SBUF_SRAM).gds $(TILE_DIR)/6_final.gds
+# the ADC has no layout here, so its cell stays empty in the GDS; the platform sets this list after the design does
+override export GDS_ALLOW_EMPTY = fe_adc|RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SBUF_SRAM)_slow_1p08V_125C.lib views/fe_adc_slow.lib $(TILE_DIR)/corr_tile_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SBUF_SRAM)_fast_1p32V_m55C.lib views/fe_adc_fast.lib $(TILE_DIR)/corr_tile_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SBUF_SRAM)_typ_1p20V_25C.lib views/fe_adc_typ.lib $(TILE_DIR)/corr_tile_typ.lib

@@ -41,7 +41,7 @@ check-floorplan: melaka_acq-globalplace
 # both levels' final databases
 check-floorplan-final:
 	LEVEL=corr_tile ODB=$(call results,corr_tile)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
-	LEVEL=melaka_acq ODB=$(call results,melaka_acq)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
+	LEVEL=melaka_acq ODB=$(ECO_RESULTS)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Reports on the placed top: setup at the slow corner, a picture, and a global route
 # for the centre column's congestion. The picture and the congestion map need a
@@ -68,3 +68,29 @@ melaka_acq-groute: melaka_acq-place
 	  OPENROAD_EXE="xvfb-run -a $$(command -v openroad)" OR_ARGS=-gui GROUTE_DB=$(PLACED_TOP) GROUTE_DIR=$(GROUTE_DIR)
 	sed -n '/Final congestion report/,/^Total/p' $(call logs,melaka_acq)/groute.log >>$(GROUTE_DIR)/centre_column.rpt
 	grep -q "^Total" $(GROUTE_DIR)/centre_column.rpt && test -s $(GROUTE_DIR)/congestion.png
+
+# Repair of the routed top against sign-off's extraction, as a flow variant of
+# its own: its database and GDS are the ones that sign-off reads.
+ECO_RESULTS = build/melaka_acq/results/$(FLOW_PLATFORM)/melaka_acq/eco
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/melaka_acq/config.mk \
+  WORK_HOME=build/melaka_acq FLOW_VARIANT=eco NUM_CORES=$(FLOW_CORES)
+
+.PHONY: melaka_acq-eco
+melaka_acq-eco: melaka_acq-final
+	$(call stage,melaka_acq,eco,final,final route,$(ECO_RESULTS)/6_final.gds,flow/melaka_acq/eco.tcl flow/lib/extract.tcl,\
+	  rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
+	  cp $(call results,melaka_acq)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb && \
+	  cp $(call results,melaka_acq)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc && \
+	  $(ECO_ORFS) run RUN_SCRIPT=flow/melaka_acq/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	  $(ECO_ORFS) do-6_report do-gds)
+
+# pictures of both routed levels for the run records
+.PHONY: routed-pictures
+routed-pictures:
+	for level in corr_tile:build/corr_tile/results/ihp-sg13g2/corr_tile/base:1200 melaka_acq:$(ECO_RESULTS):1800; do \
+	  IFS=: read name folder width <<<"$$level"; \
+	  rm -f runs/$${name}_route.png; \
+	  IMAGE_DB=$$folder/6_final.odb IMAGE_OUT=runs/$${name}_route.png IMAGE_WIDTH=$$width \
+	    timeout 900 xvfb-run -a openroad -gui -exit -no_init -threads $(FLOW_CORES) flow/lib/route_picture.tcl && \
+	  test -s runs/$${name}_route.png || exit 1; \
+	done

@@ -1,0 +1,72 @@
+Top routing, ECO round and sign-off
+===================================
+
+Global and detailed routing
+---------------------------
+
+With the fences removed at the start of the tree stage (runs/melaka_acq_cts.rst, tree 5), the
+global-route stage of flow variant ``base`` finished: 0 overflow on every layer (Metal2 43.4%,
+Metal3 40.7%), 3.75 m of wire, flow setup +0.027 ns and hold +0.050 ns after its repair, with 243
+hold buffers and 110 antenna diodes besides the 757 placed beside the partitions. Detailed routing
+went from 12,354 markers after its first iteration to 0, antenna repair added 52 diodes, and the
+flow's final report read a setup slack of -0.14 ns (TNS -2.95 ns) with its own extraction.
+
+The first GDS merge stopped because the partition's GDS was not among the flow's GDS files and
+the ADC, which has no layout here, was not allowed to stay empty. Both are set in the top's
+configuration now.
+
+Trial sign-off
+--------------
+
+A sign-off run of the routed top (``--only logic,layout,decks,timing,project`` on flow variant
+``capture``, whose inputs equal those of ``base``) failed these items::
+
+    fail structure latch: 8 latches not listed under [[allow]] what = "latch": u_scan_latch0.u_latch, ...
+    fail structure unread_input: 3 unread inputs ...: apb_paddr[0], apb_paddr[1], apb_pwdata[29]
+    fail crossings unlisted/func: u_reg_file.irq_pending (clk) to u_apb_regs.u_irq_sync.stage1 (pclk)
+    fail electrical slew/func/slow_1p08V_125C: 71 pins over; worst u_sample_buffer/u_sbuf0/wire2596/A 2.93 ns
+    fail electrical capacitance/func/slow_1p08V_125C: 78 pins over; worst ... read_data[14]/Q 416 fF (at most 300)
+    fail electrical fanout/func/slow_1p08V_125C: 5 pins over; worst clkbuf_0_pclk/X 16 (at most 8)
+    fail slack recovery/func/slow_1p08V_125C: -0.57638 ns, u_rst_core/domain_reset_n/Q to u_peak_select/push_select[2]/RESET_B
+    fail slack setup/func/slow_1p08V_125C: -0.76522 ns, ... pending_class[3]/Q to ... g_line[12].u_line/entries[6]/D
+    fail slack hold/func/fast_1p32V_m40C: -0.033259 ns, u_channelizer/u_dft/point_last/Q to .../product_last/D
+    fail clocks slew/func/typ_1p20V_25C: 577.33 ps (at most 150), u_requant/threshold[0]/CLK; 7 of 5748 pins over
+    fail routing shorts: VDD and VSS to the obstruction of u_tile0 and u_tile3 on Metal1
+    fail drc M1.b 2132, M1.e 655 (along y = 2203.5 um), NW.b 6 (at x = 2067.08 um)
+    fail lvs macro/RM_IHPSG13_1P_512x64_c2_bm_bist: 3262 faults at the macro's edge: a wire touches its inner Metal1
+
+The first three were configuration: the lockup latches and the unused address and data bits are
+now listed with their reasons, and the interrupt synchronizer's source is ``u_reg_file``.
+
+The timing and electrical misses come from the flow's parasitics. The flow estimates and extracts
+with 2 ohm vias and nominal capacitance; sign-off uses the technology LEF's 20 ohm vias and 1.12
+times the capacitance at the slow corner. The reset tree's ``buf_1`` cells drove up to 395 fF
+there (2.5 ns of slew), which made both the recovery and the setup misses. The tree builder had
+also left 16 loads on the roots of ``pclk`` and the four feed clocks, and 21 registers and clock
+gates directly on upper branch nets up to 1.2 mm from their driver.
+
+The shorts, the Metal1 spacing markers and the LVS edge faults have one cause. Rows that hold
+fixed cells (the capture registers in rows 69 and 70, the lockup latches in row 583) are not cut
+around the macros (ODB-0386), so their supply rails cross the first sample buffer, ``u_tile0``
+and ``u_tile3``, and cells in those rows could abut the sample buffer's side (NW.b).
+
+ECO round
+---------
+
+``make melaka_acq-eco`` (``flow/melaka_acq/eco.tcl``) takes the routed top of variant ``base``
+into variant ``eco``. It trims the five supply rails to 1 um short of each macro, blocks 2 um
+beside each macro and moves the cells there, splits the clock nets with more than 8 loads, gives
+each far clock sink a buffer beside it, and then repairs slew, capacitance, fanout, setup (0.1 ns
+margin) and hold against the same extraction that sign-off uses (``flow/lib/extract.tcl``, also
+used for the partition's timing views). Only new, resized and moved cells are legalized. All
+signal wiring is then routed again: with the old wires kept, the router stopped on their off-grid
+jogs at macro and port pins (DRT-1010). Fill goes in after antenna repair, since diodes placed
+after fill found no site (DPL-0036).
+
+Own extraction before the repair read slow setup -0.852 ns (TNS -158.7 ns) and fast hold
+-0.033 ns with the flow's constraints, 71 slew and 80 capacitance violations, against sign-off's
+-0.765 ns and -0.033 ns with the functional constraints. Repair inserted 124 buffers and resized
+10 cells for the electrical rules; setup then needed only 6 resized cells, and hold 74 buffers.
+
+Not done: the row cutting itself is not fixed in the floorplan, so the rails are trimmed after
+routing; fixing it there reruns the top from its floorplan.
