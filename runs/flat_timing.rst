@@ -33,3 +33,28 @@ that the flow's RC setup leaves in the database, where the technology LEF and si
 20 ohm, so the partition's timing views are slightly optimistic. The flow's ``6_final.v`` leaves
 out the 131 antenna cells that the SPEF still loads, so the script writes its own netlist from the
 database.
+
+Routed top, first repair round
+------------------------------
+
+``make flat-timing`` in ``make signoff``, on the top of flow variant ``eco`` with its own
+extraction and the routed partition in each copy:
+
+===========  ==================  ==================
+mode         slow corner         fast corner
+===========  ==================  ==================
+func setup   -0.617 (44)         +1.854
+func hold    -0.274 (21)         -0.232 (141)
+shift setup  +1.022              +5.870
+shift hold   -0.274 (21)         -0.232 (141)
+===========  ==================  ==================
+
+The ADC sample bus had +1.426 to +1.850 ns of setup at the slow corner (1.981 to 2.405 ns of
+margin on the chip's 35% share) and +0.052 to +0.157 ns of hold at the fast corner; the gain code
++1.925 to +1.949 ns and +0.078 to +0.086 ns. The worst path across a partition boundary was the
+core reset into ``u_tile1`` (-0.096 ns, slow setup) and ``u_tile0``'s sample address into the read
+server (-0.030 ns, fast hold). Partition hold inside the flat design was +0.052 ns against
++0.070 ns from its own sign-off.
+
+The partition's views are now written from the same extraction as sign-off's (technology LEF via
+resistance, ``flow/lib/extract.tcl``), which settles the weakness noted above.

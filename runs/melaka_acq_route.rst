@@ -65,8 +65,43 @@ after fill found no site (DPL-0036).
 
 Own extraction before the repair read slow setup -0.852 ns (TNS -158.7 ns) and fast hold
 -0.033 ns with the flow's constraints, 71 slew and 80 capacitance violations, against sign-off's
--0.765 ns and -0.033 ns with the functional constraints. Repair inserted 124 buffers and resized
-10 cells for the electrical rules; setup then needed only 6 resized cells, and hold 74 buffers.
+-0.765 ns and -0.033 ns with the functional constraints. The round trimmed 5 rails, split 5
+clock nets, buffered 21 far clock sinks and moved 28 cells off the macros' sides. Repair inserted
+124 buffers and resized 10 cells for the electrical rules; setup then needed 6 resized cells,
+and hold 72 buffers. The reroute converged to 0 markers, and antenna repair added 327 diodes in
+two rounds.
+
+Own extraction after the reroute read slow setup -0.442 ns, hold -0.446 ns at the slow and
+-0.231 ns at the fast corner, and 82 slew and 51 capacitance violations. The new wiring differs
+from the old, and the repair had judged the new clock buffers' nets by estimate. A second round
+(``make melaka_acq-eco2``, the same script on the first round's result) repairs against the
+rerouted wiring.
+
+The first round's database was written after its last extraction, which drops the router's
+patches (sign-off's ``routing`` then found 8,200 Metal2, 1,218 Metal3 and 441 Metal4 Min_Area
+markers). The script now writes the database first; the figures of this round are from the
+earlier order.
+
+Sign-off of the first round
+---------------------------
+
+``make signoff`` on flow variant ``eco`` (top) and ``base`` (partition). The partition printed
+``SIGNOFF PASS corr_tile: 28 passed``, now with the stall run in its bench. The top failed::
+
+    fail setup/func/slow_1p08V_125C: -0.44244 ns, u_sample_buffer/u_read_server/turn[1]/Q to u_sample_buffer/u_port0/sram_address[6]/D; 19 endpoints
+    fail hold/func/fast_1p32V_m40C: -0.21141 ns, u_rst_core/domain_reset_n/Q to u_rst_core/u_sync/stage2/SCD; 48 endpoints
+    fail hold/func/slow_1p08V_125C: -0.24538 ns, same path; 18 endpoints
+    fail slew/func/slow_1p08V_125C: 82 pins over; worst u_sample_buffer/u_port1/_440_/B 4.359 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 51 pins over; worst u_sample_buffer/u_read_server/_339_/Y 864 fF (at most 600)
+    fail port_skew/func/slow_1p08V_125C/clk: 0.52714 ns (at most 0.5), u_rst_core/u_sync/stage2/CLK at 3.641, mean 3.113
+    fail slew/func/typ_1p20V_25C: 165 ps (at most 150), u_scheduler/arm/CLK
+    fail rules/Min_Area/Metal2: 8200 (and Metal3 1218, Metal4 441)
+    error inside/corr_tile: nothing shows that this macro is clean
+
+The worst hold path ends at the reset synchronizer's second stage, which the round gave a clock
+buffer of its own (its clock arrives 0.25 ns later), and the same buffer makes the port-skew miss.
+The LVS error came from running both levels' sign-off side by side: the top's LVS ran before the
+partition's run had passed. ``make signoff`` now runs the partition's sign-off first.
 
 Not done: the row cutting itself is not fixed in the floorplan, so the rails are trimmed after
 routing; fixing it there reruns the top from its floorplan.

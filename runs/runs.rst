@@ -22,4 +22,7 @@ tree 2, budgets, 200 um trunk    top        tree       -1.254    -30.1     met  
 tree 3, shorter hold cells       top        tree       -1.218    -91.8     met                       scan stitched       melaka_acq_cts.rst
 tree 4, ADC and reset clocks     top        tree       -1.207    -35.2     -0.107     0                  scan stitched       melaka_acq_cts.rst
 global route 1, tree 4           top        groute     -0.395    -28.5                0              stopped, DPL-0036   melaka_acq_cts.rst
+tree 5, no fences at the tree    top        tree       -0.083    -0.083    -0.025                    scan stitched       melaka_acq_cts.rst
+global route 2, tree 5           top        groute     +0.027    0         +0.050     0                                  melaka_acq_route.rst
+route 1, trial sign-off          top        sign-off   -0.765              -0.033     0         no   80% (sign-off)      melaka_acq_route.rst
 ===============================  =========  =========  ========  ========  =========  ========  ===  ==================  ====================

@@ -28,12 +28,16 @@ step() {
 step build-corr_tile make corr_tile-abstract corr_tile-final-arrivals
 step build-melaka_acq make melaka_acq-eco
 
-# Sign-off of both levels and the checks that read only the final databases
-# run side by side; the drop shares read both sign-off runs' reports.
-step signoff-corr_tile signoff run signoff/corr_tile.toml -j "$tile_jobs" --record --out "$out/corr_tile" &
-step signoff-melaka_acq signoff run signoff/melaka_acq.toml -j "$jobs" --record --out "$out/melaka_acq" &
+# The checks that read only the final databases run beside sign-off. The top's
+# LVS takes the partition as clean only once the partition's own run has
+# passed, so the two runs follow each other. The drop shares read both runs'
+# reports.
+(
+    step signoff-corr_tile signoff run signoff/corr_tile.toml -j "$tile_jobs" --record --out "$out/corr_tile"
+    step signoff-melaka_acq signoff run signoff/melaka_acq.toml -j "$jobs" --record --out "$out/melaka_acq"
+) &
 step scan-corr_tile python3 scripts/check_scan.py corr_tile --db "$tile/6_final.odb" &
-step scan-melaka_acq python3 scripts/check_scan.py melaka_acq --db "$top/6_final.odb" --partition-db "$tile/6_final.odb" &
+step scan-melaka_acq python3 scripts/check_scan.py melaka_acq --db "$top/6_final.odb" --partition-db "$tile/6_final.odb" --seconds 2400 &
 step xprop-corr_tile make check-xprop-corr_tile XPROP_NETLIST="$tile/6_final.v" &
 step xprop-melaka_acq make check-xprop-melaka_acq XPROP_NETLIST="$top/6_final.v" XPROP_PARTITION_NETLIST="$tile/6_final.v" &
 step floorplan make check-floorplan-final &

@@ -276,7 +276,8 @@ filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-read_extraction after
-report_state "after repair"
+# extraction drops the router's patches, so the database is written first
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+read_extraction after
+report_state "after repair"

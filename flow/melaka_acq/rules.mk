@@ -69,20 +69,26 @@ melaka_acq-groute: melaka_acq-place
 	sed -n '/Final congestion report/,/^Total/p' $(call logs,melaka_acq)/groute.log >>$(GROUTE_DIR)/centre_column.rpt
 	grep -q "^Total" $(GROUTE_DIR)/centre_column.rpt && test -s $(GROUTE_DIR)/congestion.png
 
-# Repair of the routed top against sign-off's extraction, as a flow variant of
-# its own: its database and GDS are the ones that sign-off reads.
-ECO_RESULTS = build/melaka_acq/results/$(FLOW_PLATFORM)/melaka_acq/eco
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/melaka_acq/config.mk \
-  WORK_HOME=build/melaka_acq FLOW_VARIANT=eco NUM_CORES=$(FLOW_CORES)
+# Repair of the routed top against sign-off's extraction, each round a flow
+# variant of its own. A second round repairs what the first round's new wiring
+# and clock buffers changed. Sign-off reads ECO_RESULTS.
+ECO_DIR = build/melaka_acq/results/$(FLOW_PLATFORM)/melaka_acq
+ECO_RESULTS = $(ECO_DIR)/eco
 
-.PHONY: melaka_acq-eco
-melaka_acq-eco: melaka_acq-final
-	$(call stage,melaka_acq,eco,final,final route,$(ECO_RESULTS)/6_final.gds,flow/melaka_acq/eco.tcl flow/lib/extract.tcl,\
-	  rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) && \
-	  cp $(call results,melaka_acq)/6_final.odb $(ECO_RESULTS)/6_0_eco.odb && \
-	  cp $(call results,melaka_acq)/6_final.sdc $(ECO_RESULTS)/6_0_eco.sdc && \
-	  $(ECO_ORFS) run RUN_SCRIPT=flow/melaka_acq/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
-	  $(ECO_ORFS) do-6_report do-gds)
+# $(1) stage and variant written, $(2) variant read, $(3) stage before
+define eco_round
+.PHONY: melaka_acq-$(1)
+melaka_acq-$(1): melaka_acq-$(3)
+	$$(call stage,melaka_acq,$(1),$(3),final route,$(ECO_DIR)/$(1)/6_final.gds,flow/melaka_acq/eco.tcl flow/lib/extract.tcl,\
+	  rm -rf $(ECO_DIR)/$(1) && mkdir -p $(ECO_DIR)/$(1) && \
+	  cp $(ECO_DIR)/$(2)/6_final.odb $(ECO_DIR)/$(1)/6_0_eco.odb && \
+	  cp $(ECO_DIR)/$(2)/6_1_fill.sdc $(ECO_DIR)/$(1)/6_0_eco.sdc && \
+	  $$(call orfs,melaka_acq) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/melaka_acq/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+	  $$(call orfs,melaka_acq) FLOW_VARIANT=$(1) do-6_report do-gds)
+endef
+
+$(eval $(call eco_round,eco,base,final))
+$(eval $(call eco_round,eco2,eco,eco))
 
 # pictures of both routed levels for the run records
 .PHONY: routed-pictures
