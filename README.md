@@ -7,7 +7,7 @@ the ADC gain, splits the band into the 14 frequency slots with a polyphase chann
 `corr_tile` search every slot and Doppler bin over all 1,022 half-chip code phases. The best peak
 of each slot leaves on a 64-bit valid/ready link.
 
-![routed partition](runs/corr_tile_route.png)
+![routed top level](runs/melaka_acq_route.png)
 
 **Status: not signed off.** Both levels are routed to GDS at 117 MHz. The partition's whole
 `signoff run` passes (`SIGNOFF PASS corr_tile`). The top is routed, repaired once against
@@ -89,23 +89,28 @@ Build results go to `build/`, which is never committed.
 
 ## Open items
 
-- The top is not routed. Its global route has no overflow, but the stage stopped when hold
-  repair could not legalize 16 of its buffers in the full sample-buffer pin channels (DPL-0036);
-  setup stood at -0.395 ns in the flow (runs/melaka_acq_cts.rst). After the tree the top missed
-  setup by about 1.2 ns at the slow corner with the functional SDC, on three ADC sample bits that
-  took hold delay cells. `make signoff` has therefore not been run to its end.
-- The top's clock tree spreads 2.4 ns at the slow corner with placement parasitics; 465 registers
-  between the sample buffers sit in its late tail.
-- The scan shift check of the top (`make check-scan-melaka_acq`) takes about 15 minutes, so it runs
-  in `make signoff` and not in `make ci`. It passed on the stitched placement netlist.
-- Flat timing, the AVDD static IR and the drop-share checks have run on the routed partition and
-  the unrouted top only (runs/flat_timing.rst); their figures on the routed top are still to come.
-  The drop-share check has no top figure yet and fails.
-- The partition's timing views were written from SPEF with 2 ohm vias (the flow's RC setup)
-  where sign-off uses the technology LEF's 20 ohm, so they are slightly optimistic; they are to
-  be written again.
+- The top is not signed off. Its first repair round rerouted every signal net, and sign-off of
+  that result still finds setup (-0.442 ns), hold (-0.211 ns fast, -0.245 ns slow), slew and
+  capacitance misses, a port-skew miss of 27 ps and one clock pin at 165 ps of slew
+  (runs/melaka_acq_route.rst, `signoff/pending`). The second round (`make melaka_acq-eco2`)
+  repairs against the rerouted wiring and has not been signed off yet.
+- Rows that hold fixed cells (capture registers, lockup latches) are not cut around the macros in
+  the floorplan, so their supply rails crossed three macros. The repair round trims those rails
+  and moves the cells beside the macros; the floorplan itself is not fixed.
+- The repair round gives each clock sink that the tree builder left more than 300 um from its
+  driver a buffer of its own. One of them, on the reset synchronizer's second stage, makes that
+  port register 0.53 ns later than the mean and causes the worst hold path.
+- The flow estimates and extracts with 2 ohm vias and nominal capacitance, so it reads timing and
+  electrical figures better than sign-off does; only the repair rounds use sign-off's extraction.
+- The top's scan shift check took 1,344 s on the routed top under load (limit 2,400 s in
+  `make signoff`), so it is not in `make ci`. It passed on the first round's database.
+- Four mutants survive the top's mutation check. A read over a capture write to one sample buffer
+  cannot happen, since jobs start only after the capture ends (by reasoning on the scheduler's
+  states; a scratch probe counted no such cycle in the six top runs). `ms_index` without reset is
+  cleared by `arm` before it is read (a formal proof in a scratch run, not committed). The two carrier NCO mutants are caught by the partition's stall run but
+  cannot be told apart at the top, whose read server always answers within 8 cycles.
 - The locked job-time goal is the one for 48 correlators (see `signoff/pending`).
 - The ADC views carry the sheet's single timing figure at every corner, so the macro is derated
   10% as a typical-only view, and its minimum clock-to-out is 0 ns until the analog team gives a
-  figure. The sheet names no analog input pins, so the views carry none.
-- RTL freeze is not declared yet: the top's sign-off may still call for RTL changes.
+  figure. The sheet names no analog input pins, so the views carry none. The ADC has no layout
+  here and is an empty cell in the top's GDS.
