@@ -98,6 +98,18 @@ Sign-off of the first round
     fail rules/Min_Area/Metal2: 8200 (and Metal3 1218, Metal4 441)
     error inside/corr_tile: nothing shows that this macro is clean
 
+DRC of the top (the kit's deck, split by sign-off into several runs) was still running 90
+minutes in when this record was written, so the run's verdict, its DRC result and the drop-share
+check that reads it are not in this record. Every other check passed: lock, design, size, equiv,
+structure, bench, crossings, parasitics, antenna, corners, coverage, constrained, exceptions,
+sdc, rtl, placement, grid, power, gatesim, macros, ir and mutants.
+
+Beside sign-off, the project's checks on the first round's database: four-state reset at both
+levels, floorplan figures (56.0% utilization, 30.00 um channels, all 9 chains traced) and AVDD
+static IR (0.0296 mV) passed; flat timing failed (runs/flat_timing.rst). The top's scan shift
+check timed out at its 900 s limit there; run again alone with 2,400 s it passed all 9 chains
+(7,425 shift cycles) in 1,344 s.
+
 The worst hold path ends at the reset synchronizer's second stage, which the round gave a clock
 buffer of its own (its clock arrives 0.25 ns later), and the same buffer makes the port-skew miss.
 The LVS error came from running both levels' sign-off side by side: the top's LVS ran before the

@@ -10,10 +10,11 @@ of each slot leaves on a 64-bit valid/ready link.
 ![routed top level](runs/melaka_acq_route.png)
 
 **Status: not signed off.** Both levels are routed to GDS at 117 MHz. The partition's whole
-`signoff run` passes (`SIGNOFF PASS corr_tile`). The top is routed, repaired once against
-sign-off's extraction and signed off with misses: hold, setup, slew and capacitance after the
-repair round rerouted it, one clock pin's port skew and slew, and the goal rows listed in
-`signoff/pending`. The second repair round (`make melaka_acq-eco2`) exists and is still to be
+`signoff run` passes (`SIGNOFF PASS corr_tile`). The top is routed and repaired once against
+sign-off's extraction. Its whole `signoff run` in `make signoff` was still in DRC when this page
+was written; its other checks failed on hold, setup, slew and capacitance after the repair
+round's reroute, one clock pin's port skew and slew, Min_Area and an LVS ordering error, all
+listed in `signoff/pending`. The drop-share check waits for that run and has not run. The second repair round (`make melaka_acq-eco2`) exists and is still to be
 signed off. RTL freeze is declared below. Open items are in `signoff/pending` and at the end of
 this page.
 
@@ -48,7 +49,7 @@ of the top's first repair round (flow variant `eco`) and of the partition (flow 
 | utilization | 52% top, 54% partition | 56.0% top, 57.4% partition, both routed (`scripts/check_floorplan.tcl`) | runs/melaka_acq_route.rst |
 | channels between partitions | at most 30 um | 30.00 um, empty | runs/melaka_acq_route.rst |
 | centre column routing | no overflow | 0 overflow at global route | runs/melaka_acq_route.rst |
-| static IR drop | 3% per rail (1% partition, 2% top), 2% on AVDD | partition 0.05%, top TOP_IR; AVDD 0.0296 mV (0.0025%) on the routed top | runs/melaka_acq_route.rst |
+| static IR drop | 3% per rail (1% partition, 2% top), 2% on AVDD | partition 0.05%; top within its limit in sign-off's `ir` check (0.36% in the trial run before repair); AVDD 0.0296 mV (0.0025%) on the routed top | runs/melaka_acq_route.rst |
 | hold at the fast corner | met | partition +0.070 ns; top -0.211 ns | runs/melaka_acq_route.rst |
 
 ## Using it
