@@ -9,7 +9,8 @@ mkdir -p "$out"
 jobs=${SIGNOFF_JOBS:-6}
 tile_jobs=${SIGNOFF_TILE_JOBS:-4}
 tile=build/corr_tile/results/ihp-sg13g2/corr_tile/base
-top=build/melaka_acq/results/ihp-sg13g2/melaka_acq/eco
+# the last repair round, ECO_FINAL in flow/melaka_acq/rules.mk
+top=build/melaka_acq/results/ihp-sg13g2/melaka_acq/eco2
 rm -f "$out"/*.result
 
 step() {
@@ -26,7 +27,7 @@ step() {
 
 # layouts
 step build-corr_tile make corr_tile-abstract corr_tile-final-arrivals
-step build-melaka_acq make melaka_acq-eco
+step build-melaka_acq make melaka_acq-signed
 
 # The checks that read only the final databases run beside sign-off. The top's
 # LVS takes the partition as clean only once the partition's own run has

@@ -71,9 +71,11 @@ melaka_acq-groute: melaka_acq-place
 
 # Repair of the routed top against sign-off's extraction, each round a flow
 # variant of its own. A second round repairs what the first round's new wiring
-# and clock buffers changed. Sign-off reads ECO_RESULTS.
+# and clock buffers changed. Sign-off reads ECO_RESULTS, the last round, which
+# signoff/melaka_acq.toml and scripts/signoff.sh name too.
 ECO_DIR = build/melaka_acq/results/$(FLOW_PLATFORM)/melaka_acq
-ECO_RESULTS = $(ECO_DIR)/eco
+ECO_FINAL = eco2
+ECO_RESULTS = $(ECO_DIR)/$(ECO_FINAL)
 
 # $(1) stage and variant written, $(2) variant read, $(3) stage before
 define eco_round
@@ -89,6 +91,9 @@ endef
 
 $(eval $(call eco_round,eco,base,final))
 $(eval $(call eco_round,eco2,eco,eco))
+
+.PHONY: melaka_acq-signed
+melaka_acq-signed: melaka_acq-$(ECO_FINAL)
 
 # pictures of both routed levels for the run records
 .PHONY: routed-pictures
