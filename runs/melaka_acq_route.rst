@@ -117,3 +117,42 @@ partition's run had passed. ``make signoff`` now runs the partition's sign-off f
 
 Not done: the row cutting itself is not fixed in the floorplan, so the rails are trimmed after
 routing; fixing it there reruns the top from its floorplan.
+
+Second repair round and its sign-off
+------------------------------------
+
+``make melaka_acq-eco2`` runs the same script on the first round's result. Own extraction before
+its repair read the first round's figures (slow setup -0.442 ns, hold -0.446 ns slow and -0.231 ns
+fast, 82 slew and 51 capacitance violations). Repair inserted 50 buffers and resized 9 cells for
+the electrical rules, resized 5 cells for setup and inserted 269 hold buffers; after the reroute
+its own extraction read slow setup -0.170 ns, hold +0.106 ns slow and -0.057 ns fast, 62 slew and
+56 capacitance violations.
+
+``make signoff`` on flow variant ``eco2`` (top) and ``base`` (partition), whole run with
+``--record``: the partition printed ``SIGNOFF PASS corr_tile: 28 passed`` again (1,389 s). The top
+printed ``SIGNOFF FAIL melaka_acq (not signed off): 24 passed; failed: routing, lvs, slack, goals;
+open: clocks, electrical`` after 4,340 s, DRC taking 4,336 s of it and passing all three of its
+items. Its misses::
+
+    fail hold/func/fast_1p32V_m40C: -0.05716 ns, u_channelizer/u_dft/slot_index[0]/Q to .../acc_im[16]/SCD; 10 endpoints (same in shift)
+    fail slew/func/slow_1p08V_125C: 62 pins over; worst ANTENNA_102/A 3.523 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 54 pins over; worst wire8842/X 433.6 fF (at most 300)
+    fail port_skew/func/slow_1p08V_125C/clk: 0.59915 ns (at most 0.5), u_requant/threshold[1]/CLK at 3.736, mean 3.137
+    fail slew/func/typ_1p20V_25C: 235.83 ps (at most 150), u_scheduler/arm/CLK
+    fail bench_job_cycles/max: 87750 (at most 75000)
+
+The routing (Min_Area), LVS and setup items failed only because their pending rows no longer had
+anything under them: Min_Area and the partition's LVS were clean, and setup was met (+0.090 ns,
+the run's recorded figure). The goals row named the item without its ``/max``. Power 141.5 mW;
+drop shares top 0.36% and partition 0.05% of the supply (``make drop-shares``, 0.41% of the 3%
+digital budget). Scan shift passed at both levels (top 1,297 s), four-state reset and floorplan
+figures passed, AVDD static IR passed, and flat timing failed (runs/flat_timing.rst).
+
+Why the misses survive a round: the repair judged the nets that it made or changed without
+wires (EST-0027, no parasitics for new nets after a SPEF is read), and the full reroute then
+gives every net new wiring. Sign-off's extraction of the long nets that stayed over the
+capacitance limit read 0.23 to 0.29 fF per um of their bounding box. The clock misses come from
+the tree's level-7 buffers, which stand in the centre column and drive leaf buffers at the die's
+lower edge over up to 1.4 mm of wire: the leaf inputs see up to 0.61 ns of slew at the slow
+corner (42 clock nets have a load over 0.3 ns), and the requantizer's port register is the latest
+of the 97 port registers.

@@ -25,4 +25,6 @@ global route 1, tree 4           top        groute     -0.395    -28.5          
 tree 5, no fences at the tree    top        tree       -0.083    -0.083    -0.025                    scan stitched       melaka_acq_cts.rst
 global route 2, tree 5           top        groute     +0.027    0         +0.050     0                                  melaka_acq_route.rst
 route 1, trial sign-off          top        sign-off   -0.765              -0.033     0         no   80% (sign-off)      melaka_acq_route.rst
+ECO round 1, make signoff        top        sign-off   -0.442    -3.568    -0.211     0              56.0% utilization   melaka_acq_route.rst
+ECO round 2, make signoff        top        sign-off   +0.090    0         -0.057     0         0    56.2% utilization   melaka_acq_route.rst
 ===============================  =========  =========  ========  ========  =========  ========  ===  ==================  ====================
