@@ -58,3 +58,33 @@ server (-0.030 ns, fast hold). Partition hold inside the flat design was +0.052 
 
 The partition's views are now written from the same extraction as sign-off's (technology LEF via
 resistance, ``flow/lib/extract.tcl``), which settles the weakness noted above.
+
+Routed top, second and third repair rounds
+------------------------------------------
+
+``make flat-timing`` in ``make signoff`` on flow variants ``eco2`` and ``eco3`` (worst slack in
+ns, failing endpoints in brackets):
+
+===========  ==================  ==================  ==================  ==================
+mode         eco2 slow           eco2 fast           eco3 slow           eco3 fast
+===========  ==================  ==================  ==================  ==================
+func setup   -0.249 (27)         +1.855              -0.202 (5)          +1.755
+func hold    +0.068              -0.082 (16)         +0.092              -0.021 (4)
+shift setup  +0.664              +5.756              +0.972              +5.852
+shift hold   +0.068              -0.082 (16)         +0.092              -0.021 (4)
+===========  ==================  ==================  ==================  ==================
+
+On ``eco2`` the worst setup path was the core reset into ``u_tile1``'s own reset tree (-0.249 ns,
+a recovery check): the top's reset tree of ``buf_1`` and ``buf_2`` cells took 4.1 ns to reach the
+partition pin. The third round made those cells ``buf_4``; on ``eco3`` the worst reset path into a
+partition has +0.644 ns, and the worst setup path is the sample buffer's bit-mask path that
+sign-off also reports (-0.202 ns here, -0.125 ns in sign-off). The worst hold path on ``eco3`` is
+the peak selector's completion flag into a push-select scan input, as in sign-off.
+
+ADC paths on ``eco3``: the sample bus has +1.161 to +1.437 ns of setup at the slow corner (1.716 to
+1.992 ns of margin on the chip's 35% share) and +0.152 to +0.317 ns of hold at the fast corner; the
+gain code +1.272 to +1.332 ns and +0.306 to +0.323 ns. On ``eco2`` the sample bus had +1.420 to
++1.849 ns and +0.052 to +0.163 ns, the gain code +1.925 to +1.952 ns and +0.082 to +0.091 ns. The
+third round moved 11 clock buffers, ``clkbuf_1_0_0_clk`` near the root of ``clk`` among them; which move
+shifted these paths was not traced. Partition hold inside the
+flat design stays +0.052 ns against +0.070 ns from its own sign-off.

@@ -156,3 +156,60 @@ the tree's level-7 buffers, which stand in the centre column and drive leaf buff
 lower edge over up to 1.4 mm of wire: the leaf inputs see up to 0.61 ns of slew at the slow
 corner (42 clock nets have a load over 0.3 ns), and the requantizer's port register is the latest
 of the 97 port registers.
+
+Third repair round: repair against global routes
+------------------------------------------------
+
+``make melaka_acq-eco3`` (``flow/melaka_acq/eco_groute.tcl``) on the second round's result. It
+judges every net by a global route instead of reading an extraction that the repair's own edits
+make stale:
+
+- the 11 clock buffers whose loads saw more than 0.45 ns of slew at the slow corner (0.2 ns for a
+  register load) move halfway between their driver and the centre of their loads, which splits
+  the long wire between two nets (``clkbuf_7_94_0_clk_regs`` from y 1096 to y 590 um, towards
+  leaf buffers at y 47 to 123 um);
+- the 830 ``buf_1`` and ``buf_2`` cells of the reset tree, whose stages took up to 1 ns each
+  into the partitions' ``rst_n`` pins, become ``buf_4``;
+- all signal wires are cleared, the top is routed globally, and the parasitics of the global
+  routes carry the technology LEF's 20 ohm vias and each corner's capacitance scale. The
+  platform's layer rules give Metal5 half of Metal4's capacitance and TopMetal1 none, while a
+  quarter of this top's wire is on Metal5 (806 of 3,181 mm); Metal5 and TopMetal1 take Metal4's
+  capacitance here;
+- two passes of electrical (20% margins), setup (0.1 ns) and hold (0.12 ns) repair, each
+  followed by legalizing the new cells and an incremental global route; then detailed routing,
+  antenna repair and fill.
+
+Two earlier runs of this round were stopped or replaced. The first used the platform's rules
+unchanged: the global-route estimate read setup +0.085 ns and no electrical misses, but sign-off's
+extraction of its result read setup -0.115 ns, 57 slew and 27 capacitance pins, on long nets
+routed on Metal5; the reset tree change took flat timing's reset path into ``u_tile1`` from
+-0.249 to +1.021 ns. The second scaled every layer's capacitance by 1.4 and read setup -1.789 ns
+at global route, far below the extraction, so it was stopped before its repair.
+
+The kept run: global route read setup -0.318 ns, hold -0.403 ns slow and -0.517 ns fast, 114
+slew and 33 capacitance violations; after the two passes (218 buffers and 27 resized cells for
+the electrical rules, 3 cells resized for setup, 15 hold buffers) it read setup +0.172 ns and
+hold +0.015 ns fast. Detailed routing converged to 0 markers; antenna repair took two rounds
+(77, then 2 nets). Own extraction of the result: setup +0.115 ns slow, hold +0.042 ns slow and
+-0.042 ns fast, 2 slew and 8 capacitance violations.
+
+A sign-off run of timing alone (``--only slack,electrical,clocks``) on this result passed all 16
+clock items, including port skew and clock slew, and failed::
+
+    fail setup/func/slow_1p08V_125C: -0.1253 ns, u_sample_buffer/u_port0/sram_index[0]/Q to u_sample_buffer/u_sbuf0/u_macro/A_BM[3]; 4 endpoints
+    fail hold/func/fast_1p32V_m40C: -0.002396 ns, u_peak_select/complete[2]/Q to u_peak_select/push_select[11]/SCD; 1 endpoint (same in shift)
+    fail slew/func/slow_1p08V_125C: 2 pins over; worst u_sample_buffer/u_sbuf4/wire3532/A 2.783 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 8 pins over; worst wire8990/X 349.1 fF (at most 300)
+
+The setup path runs through 14 hold cells that earlier rounds placed on the bit-mask logic of a
+sample buffer, and ends with a ``nor2_1`` that drives 170 fF at 2.15 ns of slew into the
+bit-mask pins. The round's own timing (the flow's constraints on its own extraction) read setup as
+met (+0.115 ns); why it misses this path was not traced.
+
+A last repair that would route only the changed nets again was tried on this result and not
+kept: with sign-off's extraction read, repair inserted 135 buffers, resized 57 cells and added
+19 hold buffers, and 471 nets changed. Detailed routing then refused the diagonal patches that
+the router had left at pins off its grid on the partitions' and macros' edges and at the top's
+ports (DRT-1010, 37 nets, then 3 port nets); with the 2,708 nets that reach those pins cleared
+as well, its first iteration left 384,605 markers, and the run was stopped. The script is not
+in the repository.

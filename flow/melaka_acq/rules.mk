@@ -101,7 +101,7 @@ melaka_acq-signed: melaka_acq-$(ECO_FINAL)
 .PHONY: routed-pictures
 routed-pictures:
 	for level in corr_tile:build/corr_tile/results/ihp-sg13g2/corr_tile/base:1200 melaka_acq:$(ECO_RESULTS):1800; do \
-	  IFS=: read name folder width <<<"$$level"; \
+	  name=$${level%%:*}; width=$${level##*:}; folder=$${level#*:}; folder=$${folder%:*}; \
 	  rm -f runs/$${name}_route.png; \
 	  IMAGE_DB=$$folder/6_final.odb IMAGE_OUT=runs/$${name}_route.png IMAGE_WIDTH=$$width \
 	    timeout 900 xvfb-run -a openroad -gui -exit -no_init -threads $(FLOW_CORES) flow/lib/route_picture.tcl && \
