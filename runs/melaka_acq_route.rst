@@ -213,3 +213,27 @@ the router had left at pins off its grid on the partitions' and macros' edges an
 ports (DRT-1010, 37 nets, then 3 port nets); with the 2,708 nets that reach those pins cleared
 as well, its first iteration left 384,605 markers, and the run was stopped. The script is not
 in the repository.
+
+Sign-off of the third round
+---------------------------
+
+``make signoff`` on flow variant ``eco3`` (top) and ``base`` (partition), whole run with
+``--record``. The partition printed ``SIGNOFF PASS corr_tile: 28 passed`` (1,344 s). The top
+printed ``SIGNOFF OPEN melaka_acq (not signed off): 27 passed; open: slack, electrical, goals``
+after 4,964 s (DRC 4,956 s, all three items passed; LVS 11 of 11). Nothing failed outside its
+pending row. The open items are those of the trial run above, unchanged, and the job-time goal
+against its locked bound (87,750 cycles, at most 75,000).
+
+==========  ===========  ===========  ===========  ===========
+mode        setup slow   setup typ    setup fast   hold fast
+==========  ===========  ===========  ===========  ===========
+func        -0.1253 (4)  +1.5388      +1.7561      -0.0024 (1)
+shift       +1.0982      +4.2320      +5.9131      -0.0024 (1)
+==========  ===========  ===========  ===========  ===========
+
+Hold at the slow and typical corners: +0.121 and +0.058 ns in both modes. Power 141.6 mW. Drop
+shares (``make drop-shares``): top 0.363%, partition 0.050%, 0.413% of the 3% digital budget.
+Beside sign-off: scan shift passed at both levels (top 1,072 s), four-state reset and floorplan
+figures passed (utilization 56.9% top, 57.4% partition; channels 30.00 um), AVDD static IR
+0.0296 mV, flat timing failed (runs/flat_timing.rst). ``make signoff`` counted 11 passed and 1
+failed (flat timing).

@@ -27,4 +27,5 @@ global route 2, tree 5           top        groute     +0.027    0         +0.05
 route 1, trial sign-off          top        sign-off   -0.765              -0.033     0         no   80% (sign-off)      melaka_acq_route.rst
 ECO round 1, make signoff        top        sign-off   -0.442    -3.568    -0.211     0              56.0% utilization   melaka_acq_route.rst
 ECO round 2, make signoff        top        sign-off   +0.090    0         -0.057     0         0    56.2% utilization   melaka_acq_route.rst
+ECO round 3, make signoff        top        sign-off   -0.125    -0.501    -0.002     0         0    56.9% utilization   melaka_acq_route.rst
 ===============================  =========  =========  ========  ========  =========  ========  ===  ==================  ====================

@@ -9,14 +9,15 @@ of each slot leaves on a 64-bit valid/ready link.
 
 ![routed top level](runs/melaka_acq_route.png)
 
-**Status: not signed off.** Both levels are routed to GDS at 117 MHz and `make signoff` runs
+**Status: not signed off.** Both levels are routed to GDS at 117 MHz, and `make signoff` runs
 both levels' whole `signoff run` with the project's own checks. The partition passes
-(`SIGNOFF PASS corr_tile`). The top, after three repair rounds against sign-off's extraction
-(`make melaka_acq-eco3`), meets every clock item and misses setup by 0.125 ns on four endpoints of
-one sample buffer's bit-mask path, hold by 2 ps on one endpoint at the fast corner, and the slew
-or capacitance limit on 10 pins; its job-time goal stands against a locked bound for another
-correlator count. Every miss is a row in `signoff/pending` and is listed under open items below.
-RTL freeze is declared below.
+(`SIGNOFF PASS corr_tile`). The top, after three repair rounds (`make melaka_acq-eco3`), printed
+`SIGNOFF OPEN melaka_acq (not signed off): 27 passed; open: slack, electrical, goals`: DRC, LVS,
+clocks and every other check pass; setup misses by 0.125 ns on four endpoints of one sample
+buffer's bit-mask path, hold by 2 ps on one endpoint at the fast corner, the slew or capacitance
+limit on 10 pins, and the job-time goal stands against a locked bound for another correlator
+count. Every miss is a row in `signoff/pending` and is listed under open items below. Flat timing
+fails on the same two paths. RTL freeze is declared below.
 
 ## RTL freeze
 
