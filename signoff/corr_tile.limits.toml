@@ -20,3 +20,13 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+[[goal]]
+figure = "bench_job_cycles"
+min = 87750
+max = 88628
+
+[[goal]]
+figure = "die_area_um2"
+min = 1023000
+max = 1034000

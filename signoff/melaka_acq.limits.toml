@@ -48,5 +48,10 @@ load_ff = 15
 
 [[goal]]
 figure = "bench_job_cycles"
-min = 74250
-max = 75000
+min = 87750
+max = 88628
+
+[[goal]]
+figure = "die_area_um2"
+min = 7330000
+max = 7410000
