@@ -11,7 +11,9 @@ source $::env(FLOW_SDC)
 
 # Estimated parasitics put the gated branches up to 0.2 ns later than
 # extraction does, which hid 0.3 ns of hold at the SRAM inputs at the slow
-# corner. The flow repairs those inputs against 0.35 ns more uncertainty.
+# corner. The flow repairs those inputs against 0.35 ns more hold uncertainty.
+# A pin's uncertainty replaces the clock's, so the setup figure is given too.
+set_clock_uncertainty -setup 0.25 [macro_clock_pins]
 set_clock_uncertainty -hold 0.4 [macro_clock_pins]
 
 # setup and hold repair at both corners

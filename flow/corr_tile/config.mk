@@ -33,6 +33,8 @@ export DIE_AREA = 0 0 1129.92 914.76
 export CORE_AREA = 4.80 3.78 1125.12 910.98
 export MAKE_TRACKS = flow/lib/tracks.tcl
 export FASTROUTE_TCL = flow/lib/layers.tcl
+# layer and via RC of every stage, as sign-off extracts
+export LAYER_PARASITICS_FILE = flow/lib/rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # the pin edge runs north-south, so pins sit on a horizontal layer; Metal5 carries the SRAM straps

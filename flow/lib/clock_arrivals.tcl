@@ -10,7 +10,8 @@ set parasitics $::env(ARRIVAL_PARASITICS)
 if {[file exists $parasitics]} {
   read_spef $parasitics
 } else {
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source flow/lib/rc.tcl
+  ::apply_rc $corner
   estimate_parasitics -$parasitics
 }
 

@@ -4,7 +4,8 @@ foreach lib $::env(SLOW_LIB_FILES) {
 }
 read_db $::env(REPORT_DB)
 read_sdc $::env(REPORT_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source flow/lib/rc.tcl
+::apply_rc slow
 estimate_parasitics -placement
 
 set out $::env(REPORT_OUT)

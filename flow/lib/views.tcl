@@ -7,7 +7,7 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(VIEW_DB)
 
 # parasitics as sign-off extracts them
-source flow/lib/extract.tcl
+source flow/lib/rc.tcl
 set spef [dict get [extract_corners [list $corner] $::env(VIEW_DIR)/$::env(DESIGN_NAME)] $corner]
 read_spef $spef
 
