@@ -9,8 +9,8 @@ mkdir -p "$out"
 jobs=${SIGNOFF_JOBS:-6}
 tile_jobs=${SIGNOFF_TILE_JOBS:-4}
 tile=build/corr_tile/results/ihp-sg13g2/corr_tile/base
-# the last repair round, ECO_FINAL in flow/melaka_acq/rules.mk
-top=build/melaka_acq/results/ihp-sg13g2/melaka_acq/eco3
+# the repair stage, ECO_FINAL in flow/melaka_acq/rules.mk
+top=build/melaka_acq/results/ihp-sg13g2/melaka_acq/eco
 rm -f "$out"/*.result
 
 step() {

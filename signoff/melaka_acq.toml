@@ -116,5 +116,5 @@ reason = "the flow replaces every flop by its scan twin and stitches the chains 
 
 [files]
 synth = "build/melaka_acq/results/ihp-sg13g2/melaka_acq/base/1_2_yosys.v"
-odb = "build/melaka_acq/results/ihp-sg13g2/melaka_acq/eco3/6_final.odb"
-gds = "build/melaka_acq/results/ihp-sg13g2/melaka_acq/eco3/6_final.gds"
+odb = "build/melaka_acq/results/ihp-sg13g2/melaka_acq/eco/6_final.odb"
+gds = "build/melaka_acq/results/ihp-sg13g2/melaka_acq/eco/6_final.gds"

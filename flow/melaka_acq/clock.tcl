@@ -144,6 +144,14 @@ $reset_clock disconnect
 attach_macro_clocks $::env(CTS_CLUSTER_SIZE) 4
 set ::detached_macro_clocks $detached
 
+# clock wires of at most 300 um
+source flow/lib/clock_wires.tcl
+set longest [lindex [::clock_wire_lengths] 0]
+puts [format "longest clock wire as built: %.0f um (%s)" {*}$longest]
+::split_long_clock_wires 300 250 sg13g2_buf_8
+set longest [lindex [::clock_wire_lengths] 0]
+puts [format "longest clock wire after repeaters: %.0f um (%s)" {*}$longest]
+
 # port budgets count from the registers' mean clock arrival once the tree exists
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
@@ -152,6 +160,9 @@ source $::env(FLOW_SDC)
 # hid hold at the SRAM inputs in the partition, so the flow repairs the sample
 # buffers' inputs against more uncertainty here too.
 set sram_clocks [lsearch -all -inline -not [lmap pin [macro_clock_pins] { get_full_name $pin }] u_adc/*]
+# A pin's uncertainty replaces the clock's, so the setup figure is given too:
+# without it the flow timed the SRAM inputs 0.25 ns better than sign-off.
+set_clock_uncertainty -setup 0.25 [get_pins $sram_clocks]
 set_clock_uncertainty -hold 0.4 [get_pins $sram_clocks]
 
 # The enables change only while the clocks shift at 40 ns, where sign-off's
@@ -165,6 +176,8 @@ set_dont_use [get_lib_cells */sg13g2_dlygate4sd3_1]
 # setup and hold repair at both corners
 estimate_parasitics -placement
 repair_timing_helper
+source flow/lib/reset_tree.tcl
+::upsize_reset_tree
 detailed_placement
 check_placement -verbose
 global_connect

@@ -39,6 +39,8 @@ export DIE_AREA := $(shell $(PYTHON_EXE) flow/melaka_acq/outline.py $(TILE_LEF))
 export CORE_AREA := $(DIE_AREA)
 export MAKE_TRACKS = flow/lib/tracks.tcl
 export FASTROUTE_TCL = flow/lib/layers.tcl
+# layer and via RC of every stage, as sign-off extracts
+export LAYER_PARASITICS_FILE = flow/lib/rc.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export PIN_LAYER = Metal4
@@ -47,7 +49,7 @@ export MACRO_PLACEMENT_TCL = flow/melaka_acq/floorplan.tcl
 export POST_MACRO_PLACE_TCL = flow/melaka_acq/fences.tcl
 export IO_CONSTRAINTS = flow/melaka_acq/pins.tcl
 export MACRO_PLACE_HALO = 20 20
-export TAPCELL_TCL = flow/lib/cut_rows.tcl
+export TAPCELL_TCL = flow/lib/check_rows.tcl
 export PDN_TCL = flow/melaka_acq/pdn.tcl
 export POST_PDN_TCL = flow/melaka_acq/supply_pins.tcl
 
@@ -80,4 +82,5 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = flow/melaka_acq/route.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/melaka_acq/route_repaired.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

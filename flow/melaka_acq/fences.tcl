@@ -84,6 +84,10 @@ proc place_row {targets y orientation} {
   }
 }
 
+# Rows are cut around the macros before the fixed cells go in: the cut skips
+# any row that already holds a placed cell, and its rails would cross a macro.
+cut_rows -halo_width_x [lindex $::env(MACRO_PLACE_HALO) 0] -halo_width_y $halo
+
 # capture and gain registers in the first two rows above the adc keep-out
 set rows {}
 foreach row [$block getRows] {
@@ -121,6 +125,21 @@ foreach inst [$block getInsts] {
   }
 }
 place_row $latches {*}[lindex $rows end-1]
+
+# every fixed cell on a row segment
+foreach inst [concat [lmap t $capture {lindex $t 0}] [lmap t $gain {lindex $t 0}] [lmap t $latches {lindex $t 0}]] {
+  set box [$inst getBBox]
+  set seated 0
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] == [$box yMin] && [$row_box xMin] <= [$box xMin] && [$row_box xMax] >= [$box xMax]} {
+      set seated 1
+    }
+  }
+  if {!$seated} {
+    utl::error FLW 41 "[$inst getName] lies off the cut rows"
+  }
+}
 
 # Fence boxes in um. The placer sees a fence as its one rectangle and would
 # spread cells over the adc, so the sample path has two fences at the keep-out.

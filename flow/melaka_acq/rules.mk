@@ -69,30 +69,27 @@ melaka_acq-groute: melaka_acq-place
 	sed -n '/Final congestion report/,/^Total/p' $(call logs,melaka_acq)/groute.log >>$(GROUTE_DIR)/centre_column.rpt
 	grep -q "^Total" $(GROUTE_DIR)/centre_column.rpt && test -s $(GROUTE_DIR)/congestion.png
 
-# Repair of the routed top against sign-off's extraction, each round a flow
-# variant of its own. A second round repairs what the first round's new wiring
-# and clock buffers changed. Sign-off reads ECO_RESULTS, the last round, which
+# One repair stage on the routed top, against sign-off's extraction and then
+# against the new global routes, with the reroute it needs
+# (flow/melaka_acq/eco.tcl). Sign-off reads ECO_RESULTS, which
 # signoff/melaka_acq.toml and scripts/signoff.sh name too.
 ECO_DIR = build/melaka_acq/results/$(FLOW_PLATFORM)/melaka_acq
-ECO_FINAL = eco3
+ECO_FINAL = eco
 ECO_RESULTS = $(ECO_DIR)/$(ECO_FINAL)
 
-# $(1) stage and variant written, $(2) variant read, $(3) stage before, $(4) the round's script
+# $(1) stage and variant written, $(2) variant read, $(3) stage before
 define eco_round
 .PHONY: melaka_acq-$(1)
 melaka_acq-$(1): melaka_acq-$(3)
-	$$(call stage,melaka_acq,$(1),$(3),final route,$(ECO_DIR)/$(1)/6_final.gds,$(4) flow/lib/extract.tcl,\
+	$$(call stage,melaka_acq,$(1),$(3),final route,$(ECO_DIR)/$(1)/6_final.gds,flow/melaka_acq/eco.tcl flow/lib/rc.tcl flow/lib/reset_tree.tcl,\
 	  rm -rf $(ECO_DIR)/$(1) && mkdir -p $(ECO_DIR)/$(1) && \
 	  cp $(ECO_DIR)/$(2)/6_final.odb $(ECO_DIR)/$(1)/6_0_eco.odb && \
 	  cp $(ECO_DIR)/$(2)/6_1_fill.sdc $(ECO_DIR)/$(1)/6_0_eco.sdc && \
-	  $$(call orfs,melaka_acq) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(4) RUN_LOG_NAME_STEM=6_0_eco && \
+	  $$(call orfs,melaka_acq) FLOW_VARIANT=$(1) run RUN_SCRIPT=flow/melaka_acq/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
 	  $$(call orfs,melaka_acq) FLOW_VARIANT=$(1) do-6_report do-gds)
 endef
 
-$(eval $(call eco_round,eco,base,final,flow/melaka_acq/eco.tcl))
-$(eval $(call eco_round,eco2,eco,eco,flow/melaka_acq/eco.tcl))
-# the third round repairs against global routes (flow/melaka_acq/eco_groute.tcl)
-$(eval $(call eco_round,eco3,eco2,eco2,flow/melaka_acq/eco_groute.tcl))
+$(eval $(call eco_round,eco,base,final))
 
 .PHONY: melaka_acq-signed
 melaka_acq-signed: melaka_acq-$(ECO_FINAL)
