@@ -3,17 +3,23 @@ module sbuf_sram (
     input  wire        read,
     input  wire        write,
     input  wire [8:0]  address,
-    input  wire [3:0]  nibble,
-    input  wire [3:0]  nibble_index,
+    input  wire [15:0] nibble,
+    input  wire [15:0] nibble_enable,
     output wire [63:0] data_out
 );
 
   wire [63:0] data_in;
   wire [63:0] bit_mask;
 
-  // nibble writes
-  assign data_in = {16{nibble}};
-  assign bit_mask = {60'd0, 4'hf} << {nibble_index, 2'b00};
+  genvar position;
+
+  // nibble writes, each quarter of the word from its own copy of the nibble
+  generate
+    for (position = 0; position < 16; position = position + 1) begin : g_nibble
+      assign data_in[position*4+:4] = nibble[(position/4)*4+:4];
+      assign bit_mask[position*4+:4] = {4{nibble_enable[position]}};
+    end
+  endgenerate
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
       .A_CLK      (clk),

@@ -31,8 +31,8 @@ module sample_buffer (
   wire [6:0]  sram_read;
   wire [6:0]  sram_write;
   wire [8:0]  sram_address [0:6];
-  wire [3:0]  sram_nibble [0:6];
-  wire [3:0]  sram_index [0:6];
+  wire [15:0] sram_nibble [0:6];
+  wire [15:0] sram_enable [0:6];
   wire [63:0] sram_data [0:6];
 
   capture_ctrl u_capture_ctrl (
@@ -87,20 +87,20 @@ module sample_buffer (
       .sram_write  (sram_write[0]),
       .sram_address(sram_address[0]),
       .sram_nibble (sram_nibble[0]),
-      .sram_index  (sram_index[0]),
+      .sram_enable (sram_enable[0]),
       .sram_data   (sram_data[0]),
       .chain_in    (64'd0),
       .chain_out   (south_chain[0])
   );
 
   sbuf_sram u_sbuf0 (
-      .clk         (clk),
-      .read        (sram_read[0]),
-      .write       (sram_write[0]),
-      .address     (sram_address[0]),
-      .nibble      (sram_nibble[0]),
-      .nibble_index(sram_index[0]),
-      .data_out    (sram_data[0])
+      .clk          (clk),
+      .read         (sram_read[0]),
+      .write        (sram_write[0]),
+      .address      (sram_address[0]),
+      .nibble       (sram_nibble[0]),
+      .nibble_enable(sram_enable[0]),
+      .data_out     (sram_data[0])
   );
 
   sbuf_port #(
@@ -121,20 +121,20 @@ module sample_buffer (
       .sram_write  (sram_write[1]),
       .sram_address(sram_address[1]),
       .sram_nibble (sram_nibble[1]),
-      .sram_index  (sram_index[1]),
+      .sram_enable (sram_enable[1]),
       .sram_data   (sram_data[1]),
       .chain_in    (south_chain[0]),
       .chain_out   (south_chain[1])
   );
 
   sbuf_sram u_sbuf1 (
-      .clk         (clk),
-      .read        (sram_read[1]),
-      .write       (sram_write[1]),
-      .address     (sram_address[1]),
-      .nibble      (sram_nibble[1]),
-      .nibble_index(sram_index[1]),
-      .data_out    (sram_data[1])
+      .clk          (clk),
+      .read         (sram_read[1]),
+      .write        (sram_write[1]),
+      .address      (sram_address[1]),
+      .nibble       (sram_nibble[1]),
+      .nibble_enable(sram_enable[1]),
+      .data_out     (sram_data[1])
   );
 
   sbuf_port #(
@@ -155,20 +155,20 @@ module sample_buffer (
       .sram_write  (sram_write[2]),
       .sram_address(sram_address[2]),
       .sram_nibble (sram_nibble[2]),
-      .sram_index  (sram_index[2]),
+      .sram_enable (sram_enable[2]),
       .sram_data   (sram_data[2]),
       .chain_in    (south_chain[1]),
       .chain_out   (south_chain[2])
   );
 
   sbuf_sram u_sbuf2 (
-      .clk         (clk),
-      .read        (sram_read[2]),
-      .write       (sram_write[2]),
-      .address     (sram_address[2]),
-      .nibble      (sram_nibble[2]),
-      .nibble_index(sram_index[2]),
-      .data_out    (sram_data[2])
+      .clk          (clk),
+      .read         (sram_read[2]),
+      .write        (sram_write[2]),
+      .address      (sram_address[2]),
+      .nibble       (sram_nibble[2]),
+      .nibble_enable(sram_enable[2]),
+      .data_out     (sram_data[2])
   );
 
   sbuf_port #(
@@ -189,20 +189,20 @@ module sample_buffer (
       .sram_write  (sram_write[3]),
       .sram_address(sram_address[3]),
       .sram_nibble (sram_nibble[3]),
-      .sram_index  (sram_index[3]),
+      .sram_enable (sram_enable[3]),
       .sram_data   (sram_data[3]),
       .chain_in    (south_chain[2]),
       .chain_out   (south_chain[3])
   );
 
   sbuf_sram u_sbuf3 (
-      .clk         (clk),
-      .read        (sram_read[3]),
-      .write       (sram_write[3]),
-      .address     (sram_address[3]),
-      .nibble      (sram_nibble[3]),
-      .nibble_index(sram_index[3]),
-      .data_out    (sram_data[3])
+      .clk          (clk),
+      .read         (sram_read[3]),
+      .write        (sram_write[3]),
+      .address      (sram_address[3]),
+      .nibble       (sram_nibble[3]),
+      .nibble_enable(sram_enable[3]),
+      .data_out     (sram_data[3])
   );
 
   sbuf_port #(
@@ -223,20 +223,20 @@ module sample_buffer (
       .sram_write  (sram_write[4]),
       .sram_address(sram_address[4]),
       .sram_nibble (sram_nibble[4]),
-      .sram_index  (sram_index[4]),
+      .sram_enable (sram_enable[4]),
       .sram_data   (sram_data[4]),
       .chain_in    (north_chain[5]),
       .chain_out   (north_chain[4])
   );
 
   sbuf_sram u_sbuf4 (
-      .clk         (clk),
-      .read        (sram_read[4]),
-      .write       (sram_write[4]),
-      .address     (sram_address[4]),
-      .nibble      (sram_nibble[4]),
-      .nibble_index(sram_index[4]),
-      .data_out    (sram_data[4])
+      .clk          (clk),
+      .read         (sram_read[4]),
+      .write        (sram_write[4]),
+      .address      (sram_address[4]),
+      .nibble       (sram_nibble[4]),
+      .nibble_enable(sram_enable[4]),
+      .data_out     (sram_data[4])
   );
 
   sbuf_port #(
@@ -257,20 +257,20 @@ module sample_buffer (
       .sram_write  (sram_write[5]),
       .sram_address(sram_address[5]),
       .sram_nibble (sram_nibble[5]),
-      .sram_index  (sram_index[5]),
+      .sram_enable (sram_enable[5]),
       .sram_data   (sram_data[5]),
       .chain_in    (north_chain[6]),
       .chain_out   (north_chain[5])
   );
 
   sbuf_sram u_sbuf5 (
-      .clk         (clk),
-      .read        (sram_read[5]),
-      .write       (sram_write[5]),
-      .address     (sram_address[5]),
-      .nibble      (sram_nibble[5]),
-      .nibble_index(sram_index[5]),
-      .data_out    (sram_data[5])
+      .clk          (clk),
+      .read         (sram_read[5]),
+      .write        (sram_write[5]),
+      .address      (sram_address[5]),
+      .nibble       (sram_nibble[5]),
+      .nibble_enable(sram_enable[5]),
+      .data_out     (sram_data[5])
   );
 
   sbuf_port #(
@@ -291,20 +291,20 @@ module sample_buffer (
       .sram_write  (sram_write[6]),
       .sram_address(sram_address[6]),
       .sram_nibble (sram_nibble[6]),
-      .sram_index  (sram_index[6]),
+      .sram_enable (sram_enable[6]),
       .sram_data   (sram_data[6]),
       .chain_in    (64'd0),
       .chain_out   (north_chain[6])
   );
 
   sbuf_sram u_sbuf6 (
-      .clk         (clk),
-      .read        (sram_read[6]),
-      .write       (sram_write[6]),
-      .address     (sram_address[6]),
-      .nibble      (sram_nibble[6]),
-      .nibble_index(sram_index[6]),
-      .data_out    (sram_data[6])
+      .clk          (clk),
+      .read         (sram_read[6]),
+      .write        (sram_write[6]),
+      .address      (sram_address[6]),
+      .nibble       (sram_nibble[6]),
+      .nibble_enable(sram_enable[6]),
+      .data_out     (sram_data[6])
   );
 
   assign read_bus = south_chain[3] | north_chain[4];

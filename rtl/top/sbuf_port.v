@@ -15,8 +15,8 @@ module sbuf_port #(
     output reg         sram_read,
     output reg         sram_write,
     output reg  [8:0]  sram_address,
-    output reg  [3:0]  sram_nibble,
-    output reg  [3:0]  sram_index,
+    output reg  [15:0] sram_nibble,
+    output reg  [15:0] sram_enable,
     input  wire [63:0] sram_data,
     input  wire [63:0] chain_in,
     output wire [63:0] chain_out
@@ -39,18 +39,30 @@ module sbuf_port #(
       sram_read <= 1'b0;
       sram_write <= 1'b0;
       sram_address <= 9'd0;
-      sram_nibble <= 4'd0;
-      sram_index <= 4'd0;
     end else begin
       sram_read <= read_select;
       sram_write <= write_select;
       if (write_select) begin
         sram_address <= write_word;
-        sram_nibble <= write_nibble;
-        sram_index <= write_index;
       end else if (read_select) begin
         sram_address <= read_word;
       end
+    end
+  end
+
+  // The nibble is held in four copies, one for each quarter of the word, and the bit
+  // mask is decoded ahead of its 16 registers, so no flop drives more than 4 data or
+  // mask pins of the macro. Keep stops synthesis from merging the equal copies. The
+  // macro reads these pins only in a write cycle, so they load every cycle: an enable
+  // from write_select on all 32 registers missed setup by 1.2 ns at global route.
+  (* keep *)
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_nibble <= 16'd0;
+      sram_enable <= 16'd0;
+    end else begin
+      sram_nibble <= {4{write_nibble}};
+      sram_enable <= 16'd1 << write_index;
     end
   end
 
