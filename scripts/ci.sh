@@ -53,6 +53,8 @@ check flow-melaka_acq top_flow &
 check model python3 model/test_model.py
 check views make check-views
 check xprop-rtl make check-xprop-corr_tile-rtl check-xprop-melaka_acq-rtl check-xprop-faults
+check formal make formal-capture formal-capture-faults
+check bench-faults make sim-top-faults
 wait
 
 # the project's own tests on the synthesized and placed netlists

@@ -39,6 +39,16 @@ module melaka_acq_tb;
     localparam real APB_DRIVE = 2.0;
     localparam real PCLK_PERIOD = 20.0;
     localparam real WATCHDOG_NS = 10.0e6;
+    localparam real SWEEP_WATCHDOG_NS = 70.0e6;
+
+    // standard run of scene_a, whose result words the scene's generator wrote beside it
+    localparam integer SCENE_EDGE = 20;
+    localparam integer SCENE_B0 = 1125;
+    localparam integer SCENE_WORDS = 14;
+    localparam integer SCENE_JOBS = 14 * 21;
+    localparam [31:0] SCENE_SWEEP_CFG = 32'hD400_3FFF;
+    localparam [31:0] SCENE_DET_THRESH = 32'd40;
+    localparam integer SWEEP_LIMIT = 7000000;
 
     reg clk;
     reg pclk;
@@ -164,10 +174,59 @@ module melaka_acq_tb;
     end
 
     initial begin : watchdog
-        #(WATCHDOG_NS);
+        #($test$plusargs("test=sweep") ? SWEEP_WATCHDOG_NS : WATCHDOG_NS);
         fail("watchdog: the run did not finish");
         finish_run();
     end
+
+`ifdef INTERNAL_CHECKS
+    // jobs start only after the capture ends, so a read request never meets a capture write on one port
+    wire [6:0] sbuf_meet;
+    assign sbuf_meet[0] = dut.u_sample_buffer.u_port0.write_select && dut.u_sample_buffer.u_port0.read_issue &&
+                          dut.u_sample_buffer.u_port0.read_macro == 3'd0;
+    assign sbuf_meet[1] = dut.u_sample_buffer.u_port1.write_select && dut.u_sample_buffer.u_port1.read_issue &&
+                          dut.u_sample_buffer.u_port1.read_macro == 3'd1;
+    assign sbuf_meet[2] = dut.u_sample_buffer.u_port2.write_select && dut.u_sample_buffer.u_port2.read_issue &&
+                          dut.u_sample_buffer.u_port2.read_macro == 3'd2;
+    assign sbuf_meet[3] = dut.u_sample_buffer.u_port3.write_select && dut.u_sample_buffer.u_port3.read_issue &&
+                          dut.u_sample_buffer.u_port3.read_macro == 3'd3;
+    assign sbuf_meet[4] = dut.u_sample_buffer.u_port4.write_select && dut.u_sample_buffer.u_port4.read_issue &&
+                          dut.u_sample_buffer.u_port4.read_macro == 3'd4;
+    assign sbuf_meet[5] = dut.u_sample_buffer.u_port5.write_select && dut.u_sample_buffer.u_port5.read_issue &&
+                          dut.u_sample_buffer.u_port5.read_macro == 3'd5;
+    assign sbuf_meet[6] = dut.u_sample_buffer.u_port6.write_select && dut.u_sample_buffer.u_port6.read_issue &&
+                          dut.u_sample_buffer.u_port6.read_macro == 3'd6;
+
+    always @(posedge clk) begin : sbuf_monitor
+        if (sbuf_meet != 7'd0)
+            fail($sformatf("read select and capture write select meet on sample buffer ports %07b", sbuf_meet));
+    end
+
+    // +sbuf_read_fault holds a read request on buffer 0 over the first capture writes, which the monitor must refuse
+    initial begin : sbuf_read_fault
+        if ($test$plusargs("sbuf_read_fault")) begin
+            @(posedge dut.u_sample_buffer.write_valid);
+            force dut.u_sample_buffer.read_issue = 1'b1;
+            force dut.u_sample_buffer.read_macro = 3'd0;
+            repeat (2 * 104) @(posedge clk);
+            release dut.u_sample_buffer.read_issue;
+            release dut.u_sample_buffer.read_macro;
+        end
+    end
+
+    // job handshakes of all partitions
+    integer jobs_accepted = 0;
+    integer first_job_edge = -1;
+    always @(posedge clk) begin : job_counter
+        integer partition;
+        for (partition = 0; partition < 4; partition = partition + 1)
+            if (dut.job_valid[partition] && dut.job_ready[partition]) begin
+                if (jobs_accepted == 0)
+                    first_job_edge = clk_count;
+                jobs_accepted = jobs_accepted + 1;
+            end
+    end
+`endif
 
     // edge helpers; block b is complete at the edge that captures sample 8b + 7
 
@@ -259,6 +318,19 @@ module melaka_acq_tb;
         for (q = 0; q < sweeps; q = q + 1)
             for (w = sweep_first_word(q); w < sweep_end_word(q); w = w + 1)
                 word_sweep[w] = q;
+        word_next = 0;
+        word_limit = 0;
+    endtask
+
+    task automatic load_scene_run;
+        integer index;
+        for (index = 0; index < PLAN_DEPTH; index = index + 1)
+            plan[index] = 32'd0;
+        $readmemh("tests/cases/scene_a/expected.hex", expected);
+        sweeps = 1;
+        total_words = SCENE_WORDS;
+        for (index = 0; index < total_words; index = index + 1)
+            word_sweep[index] = 0;
         word_next = 0;
         word_limit = 0;
     endtask
@@ -643,6 +715,49 @@ module melaka_acq_tb;
                 note($sformatf("partition %0d job interval %0d", slot % 4, slot_edge[slot] - slot_edge[slot - 4]));
     endtask
 
+    // capture and the whole sweep of 14 slots and 21 bins, every word checked against the model's
+    task automatic run_sweep;
+        reg [31:0] status;
+        integer last_word_edge;
+        step = "full sweep";
+        ready_mode = READY_HIGH;
+        word_limit = total_words;
+        apb_write(REG_SWEEP_CFG, SCENE_SWEEP_CFG);
+        apb_write(REG_CAPTURE_CFG, 32'h3);
+        apb_write(REG_DET_THRESH, SCENE_DET_THRESH);
+        apb_write(REG_IRQ_ENABLE, 32'h2);
+        wait_edge(block_edge(SCENE_B0 - BLOCKS_PER_MS + ISSUE_BLOCK));
+        apb_write(REG_CMD, 32'h1);
+        if (clk_count > block_edge(SCENE_B0) - LATE_EDGES)
+            fail($sformatf("start done at edge %0d, too late for block %0d", clk_count, SCENE_B0));
+`ifdef INTERNAL_CHECKS
+        wait_edge(block_edge(SCENE_B0 + 3 * BLOCKS_PER_MS - 1));
+        while (jobs_accepted == 0 && clk_count < block_edge(SCENE_B0 + 4 * BLOCKS_PER_MS))
+            @(posedge clk);
+        if (jobs_accepted == 0) begin
+            fail("no job started within a millisecond of the capture's end");
+        end else begin
+            note($sformatf("first job at edge %0d, %0d edges after the capture's last block",
+                           first_job_edge, first_job_edge - block_edge(SCENE_B0 + 3 * BLOCKS_PER_MS - 1)));
+            wait_words_taken(total_words, first_job_edge + SWEEP_LIMIT);
+            check_all_words();
+            wait_irq(clk_count + 1000, "sweep done");
+            apb_expect(REG_IRQ_STATUS, 32'h2, 32'h2);
+            apb_read(REG_STATUS, status);
+            if (status[31:20] != 1 || status[2:0] != 3'd0)
+                fail($sformatf("STATUS %08h after the sweep", status));
+            apb_expect(REG_TIME_REF, SCENE_B0 / BLOCKS_PER_MS, 32'hFFFF_FFFF);
+            if (jobs_accepted != SCENE_JOBS)
+                fail($sformatf("%0d jobs accepted by the partitions, expected %0d", jobs_accepted, SCENE_JOBS));
+            last_word_edge = slot_edge[expected[total_words - 1][63:60]];
+            if (word_next == total_words)
+                $display("FIGURE sweep_cycles %0d", last_word_edge - first_job_edge);
+        end
+`else
+        fail("test=sweep counts job handshakes inside the design, so its build needs INTERNAL_CHECKS defined");
+`endif
+    endtask
+
     // jobs of three slots alternate on every partition; the last word meets a core reset
     task automatic run_slots;
         ready_mode = READY_LOW;
@@ -1006,13 +1121,20 @@ module melaka_acq_tb;
             test = "workload";
         if (!$value$plusargs("agc_edge=%d", agc_edge))
             agc_edge = -1;
-        load_plan();
-        if (sweeps > 0 && plan_field(0, 0) != FIRST_EDGE)
-            fail("the plan's first reset edge differs from the bench's");
-        if (agc_edge >= 0 && agc_edge != FIRST_EDGE)
-            fail($sformatf("+agc_edge=%0d, but the bench releases the core reset at edge %0d", agc_edge, FIRST_EDGE));
-        power_up(FIRST_EDGE);
-        if (test == "workload")
+        if (test == "sweep") begin
+            load_scene_run();
+            power_up(SCENE_EDGE);
+        end else begin
+            load_plan();
+            if (sweeps > 0 && plan_field(0, 0) != FIRST_EDGE)
+                fail("the plan's first reset edge differs from the bench's");
+            if (agc_edge >= 0 && agc_edge != FIRST_EDGE)
+                fail($sformatf("+agc_edge=%0d, but the bench releases the core reset at edge %0d", agc_edge, FIRST_EDGE));
+            power_up(FIRST_EDGE);
+        end
+        if (test == "sweep")
+            run_sweep();
+        else if (test == "workload")
             run_workload();
         else if (test == "slots")
             run_slots();
