@@ -42,11 +42,13 @@ proc legalize_changes {routed_cells} {
 # Margins: detailed routes carry up to a fifth more capacitance than the
 # global routes that the second pass judges, and hold buffers and legalizing
 # change nets that setup repair had judged.
+# Reset buffers are sized up ahead of timing repair, since a faster reset
+# tree makes removal checks tighter.
 proc repair {} {
   repair_design -slew_margin 20 -cap_margin 20 -verbose
+  ::upsize_reset_tree
   repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin 0.1 -verbose
-  ::upsize_reset_tree
 }
 
 # The flow repairs the SRAM inputs' hold against 0.35 ns more uncertainty,
