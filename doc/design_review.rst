@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed against the requirements by reviewers who had no part in writing it. They
 worked concrete cases through it and reported only faults that they could show. A second reading of
-the plan added cases D1 to D4. Each fault below was fixed in the plan before the RTL was written,
-and each row names the test or run that covers it.
+the plan added cases D1 to D4. Each of those faults was fixed in the plan before the RTL was written.
+Cases C1 to C5 came from sign-off of the routed top, and M1 to M3 from mutants that the top's
+mutation check leaves alive. Each row names the test or run that covers it.
 
 ========  ========  ==========================================================  ==========================================================  ===========================================
 id        severity  failing case                                                fix                                                         covered by
@@ -53,4 +54,28 @@ D3        medium    Only the link registers took the reset synchronously; the   
                     them a torn word.
 D4        medium    The ADC Liberty gave one clock-to-out for setup and hold,   A minimum clock-to-out arc of 0 ns stands beside the        ``scripts/check_adc_views.py``; hold at the
                     so the sample-bus hold check was meaningless.               5.55 ns maximum until the analog team gives a figure.       fast corner in signoff timing
+C1        high      The SRAM clock pins' extra hold uncertainty replaced the    The pins carry both figures. Every stage takes layer and    ``make melaka_acq-correlation`` on a routed
+                    clock's setup uncertainty there, so the flow timed every    via RC from one file with sign-off's via resistance and     top (table in runs/)
+                    SRAM input 0.25 ns better than sign-off, and the flow       per-corner capacitance scale.
+                    estimated with 2 ohm vias and half of the extracted
+                    capacitance on Metal5.
+C2        high      Rows that held fixed capture, gain and lockup cells were    Rows are cut before the fixed cells are placed, and the     ``flow/lib/check_rows.tcl`` in the
+                    not cut around the macros, so their rails crossed three     tapcell step fails on any row across a halo.                floorplan; signoff drc and lvs
+                    macros and cells abutted a sample buffer.
+C3        medium    The tree builder put some buffers at a macro's edge, up to  Clock wires over 300 um get repeaters along free rows at    tree stage log (longest clock wire);
+                    1.5 mm from their loads, with leaf slews up to 0.6 ns and   the tree stage.                                             signoff clocks
+                    a port register 0.6 ns late.
+C4        high      The bit mask was decoded after the index register, so a     Nibble enables and four copies of the nibble are            top bench runs, mutants (mask mutant caught
+                    decode gate drove the SRAM's mask pins at 2.8 ns of slew    registered at the pins, no flop driving more than 4 pins.   by ``test=regs``); signoff slack and
+                    and missed setup.                                                                                                       electrical
+C5        medium    The reset tree's buf_1 and buf_2 stages took about 1 ns     Every reset tree buffer is at least a buf_4, sized at each  flat timing (recovery into the partitions);
+                    each into the partitions' ``rst_n`` pins, so flat recovery  repair.                                                     signoff slack
+                    through a partition failed.
+M1        low       A surviving mutant would read and write one sample buffer   None needed: jobs start only after the capture ends.        bench monitor in every ``make sim-top``
+                    in the same cycle if a read met a capture write.                                                                        run; fails with ``+sbuf_read_fault`` in
+                                                                                                                                            ``make sim-top-faults``
+M2        low       A surviving mutant leaves ``ms_index`` out of the reset.    None needed: ``arm`` clears the index before a capture      ``make formal-capture`` (proof of equal
+                                                                                reads it.                                                   outputs); ``make formal-capture-faults``
+M3        low       Two carrier NCO mutants cannot be seen at the top, whose    None in the design.                                         partition bench run ``test=stall`` (seed
+                    read server always answers within 8 cycles.                                                                             9), which answers 1 to 48 cycles late
 ========  ========  ==========================================================  ==========================================================  ===========================================

@@ -104,3 +104,12 @@ routed-pictures:
 	    timeout 900 xvfb-run -a openroad -gui -exit -no_init -threads $(FLOW_CORES) flow/lib/route_picture.tcl && \
 	  test -s runs/$${name}_route.png || exit 1; \
 	done
+
+# the flow's own timing and electrical figures on a routed top, as its repair reads them,
+# for comparison with sign-off's
+CORRELATE_VARIANT ?= $(ECO_FINAL)
+.PHONY: melaka_acq-correlation
+melaka_acq-correlation:
+	$(call orfs,melaka_acq) FLOW_VARIANT=$(CORRELATE_VARIANT) run RUN_SCRIPT=flow/lib/correlate.tcl RUN_LOG_NAME_STEM=correlate
+	grep '^CORRELATE' build/melaka_acq/logs/$(FLOW_PLATFORM)/melaka_acq/$(CORRELATE_VARIANT)/correlate.log | tee build/melaka_acq/correlation_$(CORRELATE_VARIANT).txt
+	test $$(grep -c '^CORRELATE flow constraints' build/melaka_acq/correlation_$(CORRELATE_VARIANT).txt) = 3
