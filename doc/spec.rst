@@ -317,7 +317,10 @@ The region boundaries above are the plan's first cut. As built, the partition is
 1,129.92 x 914.76 um, which makes the die 3,349.44 x 2,211.30 um, and the SRAM stack starts at
 y = 80 um with 90 um pin channels and a 280 um hub at mid height. Each SRAM's pin edge sits 0.8 um
 past a 7.2 um global-route cell boundary, so the router keeps capacity at the pins. The capture and
-gain registers are fixed in the first rows above the ADC keep-out. Channels between partitions are plain and 30 um wide. The two partitions of a column are mirrored
+gain registers are fixed in the first rows above the ADC keep-out, and the lockup latches in the
+top row under their scan outputs. Rows are cut back to each macro's 20 um halo before these cells
+are placed, so no row and no rail crosses a macro. Channels between partitions are plain and 30 um
+wide. The two partitions of a column are mirrored
 against each other, so both pin groups meet at the channel between them, beside the hub. In the
 partition, ``u_sum0`` lies along the south edge and ``u_sum1`` along the north edge, both with
 their pins toward the logic between them.
@@ -363,3 +366,13 @@ clock domain crossings, resets          ``set_max_delay`` 8.5 ns, hold not check
 
 SRAM read data therefore goes straight into a register bank at the macro pins, and muxing starts
 a cycle later.
+
+Parasitics. The flow estimates, repairs and extracts with the model that sign-off uses, so its
+slack is sign-off's slack. Cut layers take the technology LEF's resistance (20 ohm on Via1 to
+Via4, 4 ohm on TopVia1, 2.2 ohm on TopVia2) in place of the platform's 2 ohm, and every corner
+scales capacitance from the nominal extraction rules by 1.12 (slow), 1.0 (typical) and 0.88
+(fast). For estimates, Metal5 and TopMetal1 take Metal4's capacitance (0.166 fF/um), since the
+platform's rules give Metal5 half of that and TopMetal1 none, while a long routed net on Metal5
+extracts at 0.23 to 0.29 fF/um. A clock pin that takes an uncertainty of its own (the SRAM clocks'
+extra hold margin in the flow) carries the setup figure as well, because a pin's uncertainty
+replaces the clock's.

@@ -313,9 +313,10 @@ if {$routed} {
 # scan chains, traced from each scan_in port through scan flops, partitions, lockup latches and buffers
 # to a scan_out port. Only a flop's SCD pin or a partition's scan_in pin ends a step, and only buffers,
 # inverters, delay cells and latches entered at D are passed, so that a functional load never
-# carries the trace into another chain.
+# carries the trace into another chain. Hold repair put more than 8 delay cells on one step of a
+# routed top's chain, so a step may pass up to 32 cells.
 proc next_scan_input {net depth} {
-  if {$net eq "NULL" || $depth > 8} {
+  if {$net eq "NULL" || $depth > 32} {
     return {}
   }
   foreach bterm [$net getBTerms] {

@@ -94,6 +94,14 @@ $(eval $(call eco_round,eco,base,final))
 .PHONY: melaka_acq-signed
 melaka_acq-signed: melaka_acq-$(ECO_FINAL)
 
+# the top's clock nets as routed
+.PHONY: clock-picture
+clock-picture:
+	rm -f runs/melaka_acq_clock.png
+	IMAGE_DB=$(ECO_RESULTS)/6_final.odb IMAGE_OUT=runs/melaka_acq_clock.png IMAGE_WIDTH=1800 \
+	  timeout 900 xvfb-run -a openroad -gui -exit -no_init -threads $(FLOW_CORES) flow/lib/clock_picture.tcl
+	test -s runs/melaka_acq_clock.png
+
 # pictures of both routed levels for the run records
 .PHONY: routed-pictures
 routed-pictures:
