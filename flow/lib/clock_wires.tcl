@@ -175,3 +175,119 @@ proc ::split_long_clock_wires {limit_um step_um master_name} {
   }
   puts "long clock wires split: $chains, repeaters $added"
 }
+
+# A buffer whose loads lie further than the limit from it moves to halfway
+# between its driver and the centre of its loads, so that the long wire is
+# split between the two nets and the tree keeps its levels.
+proc ::move_far_clock_buffers {limit_um} {
+  set block [ord::get_db_block]
+  set limit [ord::microns_to_dbu $limit_um]
+  set boxes [::row_boxes]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq "" || ![llength $loads]} continue
+    set buffer [$driver getInst]
+    set cell [sta::find_liberty_cell [[$buffer getMaster] getName]]
+    if {$cell eq "NULL" || ![$cell is_buffer] || [$buffer getPlacementStatus] ne "PLACED"} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+      lassign [::iterm_xy $iterm] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set centre [list [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]]
+    if {[::manhattan [::iterm_xy $driver] $centre] <= $limit} continue
+    set parent ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set parent $other
+          }
+        }
+      }
+    }
+    if {$parent eq ""} continue
+    lassign [::iterm_xy $parent] px py
+    lassign $centre cx cy
+    $buffer setLocation {*}[::nearest_free [expr {($px + $cx) / 2}] [expr {($py + $cy) / 2}] $boxes]
+    incr moved
+  }
+  puts "clock buffers moved toward their loads: $moved"
+}
+
+# nearest point on a row, searched in growing squares
+proc ::nearest_free {x y boxes} {
+  set step [ord::microns_to_dbu 5]
+  for {set reach 0} {$reach < [ord::microns_to_dbu 600]} {incr reach $step} {
+    foreach {dx dy} [list 0 0 $reach 0 -$reach 0 0 $reach 0 -$reach $reach $reach -$reach -$reach $reach -$reach -$reach $reach] {
+      if {![::is_blocked [expr {$x + $dx}] [expr {$y + $dy}] $boxes]} {
+        return [list [expr {$x + $dx}] [expr {$y + $dy}]]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
+# The tree builder leaves up to 16 loads on some roots (pclk, the read feed
+# clocks), over the kit's fanout limit of 8. Such a buffer gives half of its
+# loads, by place, to a copy of itself on the same input.
+proc ::split_wide_clock_nets {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal] && ![string match *antenna* [[[$iterm getInst] getMaster] getName]]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $limit || $driver eq ""} continue
+    set buffer [$driver getInst]
+    set cell [sta::find_liberty_cell [[$buffer getMaster] getName]]
+    if {$cell eq "NULL" || ![$cell is_buffer]} {
+      error "[$net getName] has [llength $loads] loads and no buffer to copy"
+    }
+    set input [[lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0] getNet]
+    set loads [lsort -command {apply {{a b} {expr {[lindex [$a getAvgXY] 1] - [lindex [$b getAvgXY] 1]}}}} $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    set copy [odb::dbInst_create $block [$buffer getMaster] [$buffer getName]_split]
+    set copy_net [odb::dbNet_create $block [$net getName]_split]
+    $copy_net setSigType CLOCK
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal]} {
+        $iterm connect $input
+      } elseif {[$iterm isOutputSignal]} {
+        $iterm connect $copy_net
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $moved {
+      $iterm connect $copy_net
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+    $copy setPlacementStatus PLACED
+    incr split
+    puts "[$net getName]: [llength $moved] of [llength $loads] loads moved to [$copy getName]"
+  }
+  puts "clock nets split: $split"
+}

@@ -144,13 +144,13 @@ $reset_clock disconnect
 attach_macro_clocks $::env(CTS_CLUSTER_SIZE) 4
 set ::detached_macro_clocks $detached
 
-# clock wires of at most 300 um
+# clock buffers further than 300 um from their loads move toward them
 source flow/lib/clock_wires.tcl
 set longest [lindex [::clock_wire_lengths] 0]
 puts [format "longest clock wire as built: %.0f um (%s)" {*}$longest]
-::split_long_clock_wires 300 250 sg13g2_buf_8
+::move_far_clock_buffers 300
 set longest [lindex [::clock_wire_lengths] 0]
-puts [format "longest clock wire after repeaters: %.0f um (%s)" {*}$longest]
+puts [format "longest clock wire after moves: %.0f um (%s)" {*}$longest]
 
 # port budgets count from the registers' mean clock arrival once the tree exists
 set ::clock_tree_built 1

@@ -63,6 +63,22 @@ foreach inst [$block getInsts] {
   dict set routed_cells [$inst getName] [[$inst getMaster] getName]
 }
 
+# Clock roots that the tree builder left over the fanout limit are split, and
+# the registers at the sample buffer SRAMs' bit-mask and data pins take the
+# stronger flop: sign-off read 0.644 ns of slew at four A_BM pins (the SRAM's
+# limit is 0.595 ns at the slow corner), which repair left in place.
+source flow/lib/clock_wires.tcl
+::split_wide_clock_nets 8
+set strong_flop [[ord::get_db] findMaster sg13g2_sdfrbpq_2]
+set sized 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1"} continue
+  if {![regexp {^u_sample_buffer/u_port[0-9]/sram_(enable|nibble)\[} [string map {\\ {}} [$inst getName]]]} continue
+  $inst swapMaster $strong_flop
+  incr sized
+}
+puts "registers at the SRAM mask and data pins sized up: $sized"
+
 # repair against the routed wires as sign-off extracts them
 read_extraction before
 report_state "routed"

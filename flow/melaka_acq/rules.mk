@@ -81,7 +81,7 @@ ECO_RESULTS = $(ECO_DIR)/$(ECO_FINAL)
 define eco_round
 .PHONY: melaka_acq-$(1)
 melaka_acq-$(1): melaka_acq-$(3)
-	$$(call stage,melaka_acq,$(1),$(3),final route,$(ECO_DIR)/$(1)/6_final.gds,flow/melaka_acq/eco.tcl flow/lib/rc.tcl flow/lib/reset_tree.tcl,\
+	$$(call stage,melaka_acq,$(1),$(3),final route,$(ECO_DIR)/$(1)/6_final.gds,flow/melaka_acq/eco.tcl flow/lib/rc.tcl flow/lib/reset_tree.tcl flow/lib/clock_wires.tcl,\
 	  rm -rf $(ECO_DIR)/$(1) && mkdir -p $(ECO_DIR)/$(1) && \
 	  cp $(ECO_DIR)/$(2)/6_final.odb $(ECO_DIR)/$(1)/6_0_eco.odb && \
 	  cp $(ECO_DIR)/$(2)/6_1_fill.sdc $(ECO_DIR)/$(1)/6_0_eco.sdc && \
