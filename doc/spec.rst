@@ -343,6 +343,45 @@ TopMetal2 straps by via stacks, so Metal5 stays free for signals over the stack.
 on TopMetal2 from the west edge to the macro, and the digital straps stop 20 um short of them.
 The static drop is shared out as 2% at the top (and 2% on ``AVDD``) plus 1% in the partition.
 
+Clock tree
+----------
+
+``clk`` enters at the north edge (x = 1,412 um) and ``pclk`` beside it. The flow's tree builder
+builds each tree from ``sg13g2_buf_8`` and ``sg13g2_buf_4`` stages, with clusters of at most 8
+sinks within 60 um, because the kit's fanout limit of 8 binds clock nets too, and with trunk
+buffers every 200 um. Delay buffers at the root balance the register tree against the macro tree.
+The flow places these parts itself:
+
+=====================================  ================================================================
+part                                   placement
+=====================================  ================================================================
+partitions' ``clk`` pins               on the builder's macro tree, which takes each partition's
+                                       insertion delay from its timing view (1.63 ns at the slow
+                                       corner), so each pin is reached that much early
+sample buffer SRAMs                    one buffer each on the net that clocks the port's read clock
+                                       gate, so the read registers see the SRAM's edge plus the gate
+ADC and its 15 capture and gain        two leaf buffers side by side on one branch, so the sample bus
+registers                              (0 ns minimum clock-to-out) sees one edge at both ends
+core reset register                    four levels ahead of the leaves, since its reset tree is deep
+long branches                          a buffer whose loads' centre lies more than 300 um away moves
+                                       halfway toward it, so the long wire is split between two nets
+=====================================  ================================================================
+
+The targets come from sign-off's clock rules. Registers on port paths must lie within 500 ps of
+their mean arrival (3% of the period, or 500 ps, with macros present), because the port budgets
+count from that mean. Clock pins must see at most 150 ps of slew at the typical corner. The tree
+builder places a branch point that falls on a macro at the macro's edge, and some branches then
+ran 1.1 mm from driver to loads, so a clock wire is kept to about 300 um between a buffer and the
+centre of its loads. Repeaters on such branches instead of moves were tried and left a tail of
+registers 1.3 ns late at the south end of the centre column (see the run records).
+
+As built at the tree stage (placement parasitics, ``make melaka_acq-cts-arrivals``), the
+mean arrival over the registers of both clocks is 3.29 ns at the slow corner, 2.13 ns typical
+and 1.47 ns fast, and the 98 ``clk`` registers on port paths lie within 0.44, 0.26 and 0.16 ns of
+their mean. The
+partitions' ``clk`` pins are reached at 1.51 to 1.73 ns (slow), the SRAM clocks at 2.64 to
+2.78 ns and the ADC at 3.34 ns.
+
 Timing budgets
 --------------
 
