@@ -28,4 +28,9 @@ route 1, trial sign-off          top        sign-off   -0.765              -0.03
 ECO round 1, make signoff        top        sign-off   -0.442    -3.568    -0.211     0              56.0% utilization   melaka_acq_route.rst
 ECO round 2, make signoff        top        sign-off   +0.090    0         -0.057     0         0    56.2% utilization   melaka_acq_route.rst
 ECO round 3, make signoff        top        sign-off   -0.125    -0.501    -0.002     0         0    56.9% utilization   melaka_acq_route.rst
+route 3, shared RC model         corr_tile  sign-off   +1.091    0         +0.057     0         0    57.4% utilization   closure.rst
+trial, tree with repeaters       top        groute     -0.547              +0.006     0              stopped, GRT-0116   closure.rst
+run 1, repeaters                 top        groute     -0.472    -1.96     +0.001     0                                  closure.rst
+run 1, make signoff              top        sign-off   -0.659    -0.70     -0.064     0         0    57.3% utilization   closure.rst
+run 2, buffers moved             top        routed     +0.263    0         -0.104     0              own extraction      closure.rst
 ===============================  =========  =========  ========  ========  =========  ========  ===  ==================  ====================
