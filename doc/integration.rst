@@ -250,10 +250,9 @@ STA must supply or replace by the mean clock arrival at the port registers.
 Open items
 ----------
 
-* The top is not signed off. Its sign-off run leaves setup, hold, slew and capacitance misses and
-  the job-time goal open, each listed in the sign-off pending list with its figure. Flat timing
-  of both levels fails on the same sample buffer path and on hold at the fast corner. The views
-  delivered today are those of this database.
+* The top is not signed off. Its open setup, hold, clock and electrical items are listed in the
+  sign-off pending list with their figures, and flat timing of both levels fails on the same
+  paths. The views delivered today are those of the top's current database.
 * The ADC's minimum clock-to-out, hold time, corner figures, analog input pins and layout are
   open with the analog team. Until then hold on the sample bus and ``GAIN`` is checked against
   assumed figures.
@@ -263,8 +262,8 @@ Open items
 Release figures
 ---------------
 
-The figures of the release run are entered here by the release owner. None is given before that
-run.
+Release 1.0 has not been made, since the top is not signed off. The figures of the release run
+belong here, and none is given before that run.
 
 =========================================  ===========  =======  =====
 figure                                     corner       value    run

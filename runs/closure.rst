@@ -141,3 +141,13 @@ repair met its margin against global routes but not after the reroute; the slew 
 bit-mask registers (``sg13g2_sdfrbpq_1``) driving four ``A_BM`` pins over up to 200 um; the
 fanout pins are roots of ``pclk`` and the four read-feed clocks with 16 loads each, which the
 third round had split after routing and the merged repair stage no longer did.
+
+Sweep
+-----
+
+``make sweep`` runs capture and the whole sweep of scene A (14 slots, 21 bins, 294 jobs) on the
+top RTL in Verilator and checks all 14 result words against the model. It printed
+``FIGURE sweep_cycles 6493818`` (55.5 ms at 117 MHz), from the first job's handshake to the last
+result word, in 104 s of simulation. That is 74 job times of 87,750 cycles plus 318 cycles for
+the last job's peak search and result. The specification's 5.5 M cycles at 48 correlators scale
+by 26/22 to about 6.49 M at 40. The run was made once, on one scene.

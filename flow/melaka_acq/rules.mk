@@ -98,8 +98,8 @@ melaka_acq-signed: melaka_acq-$(ECO_FINAL)
 .PHONY: clock-picture
 clock-picture:
 	rm -f runs/melaka_acq_clock.png
-	IMAGE_DB=$(ECO_RESULTS)/6_final.odb IMAGE_OUT=runs/melaka_acq_clock.png IMAGE_WIDTH=1800 \
-	  timeout 900 xvfb-run -a openroad -gui -exit -no_init -threads $(FLOW_CORES) flow/lib/clock_picture.tcl
+	IMAGE_DB=$(ECO_RESULTS)/6_final.odb IMAGE_OUT=runs/melaka_acq_clock.png IMAGE_WIDTH=1800 IMAGE_CLOCKS=1 \
+	  timeout 900 xvfb-run -a openroad -gui -exit -no_init -threads $(FLOW_CORES) flow/lib/route_picture.tcl
 	test -s runs/melaka_acq_clock.png
 
 # pictures of both routed levels for the run records

@@ -9,20 +9,23 @@ of each slot leaves on a 64-bit valid/ready link.
 
 ![routed top level](runs/melaka_acq_route.png)
 
-**Status: not signed off.** Both levels are routed to GDS at 117 MHz, and `make signoff` runs
-both levels' whole `signoff run` with the project's own checks. The partition passes
-(`SIGNOFF PASS corr_tile`). The top, after three repair rounds (`make melaka_acq-eco3`), printed
-`SIGNOFF OPEN melaka_acq (not signed off): 27 passed; open: slack, electrical, goals`: DRC, LVS,
-clocks and every other check pass; setup misses by 0.125 ns on four endpoints of one sample
-buffer's bit-mask path, hold by 2 ps on one endpoint at the fast corner, the slew or capacitance
-limit on 10 pins, and the job-time goal stands against a locked bound for another correlator
-count. Every miss is a row in `signoff/pending` and is listed under open items below. Flat timing
-fails on the same two paths. RTL freeze is declared below.
+**Status: not signed off.** The partition is signed off (`SIGNOFF PASS corr_tile: 29 passed`).
+The top is not. Its last whole sign-off (`make signoff`, run 1 of the main flow with one repair
+stage, runs/closure.rst) printed `SIGNOFF FAIL melaka_acq (not signed off): 27 passed; failed:
+clocks; open: slack, electrical`. DRC, LVS, antenna, IR, power and every other check passed there.
+Setup missed by 0.659 ns on 3 endpoints, hold by 0.064 ns on 18 at the fast corner, port skew was
+1.31 ns against 0.5 ns, and 4 slew, 1 capacitance and 5 clock fanout pins were over. The flow has
+since changed its clock tree stage and repair stage for these causes, and run 2 was built with
+it; RUN2_STATUS Every miss is a row in `signoff/pending` and is listed under open items below.
+Flat timing fails on the same paths.
 
 ## RTL freeze
 
 The RTL is frozen at commit 80da329, the last commit that changed `rtl/`. From here on, an RTL
 change needs a reason from a report, a review finding or a failing test, named in its commit.
+One change has been made since: dca544a registers the sample buffers' bit mask and write nibble
+at the SRAM pins, with the third round's sign-off report (setup and slew on the bit-mask net) as
+its reason.
 The partition's port budgets in the sign-off configuration are frozen with it: inputs and outputs
 3.4 ns in `func` and 16 ns in `shift`, driven by `sg13g2_buf_4` into 15 fF. The measured outlines
 (`scripts/check_floorplan.tcl` on the final databases) are:
@@ -34,30 +37,32 @@ The partition's port budgets in the sign-off configuration are frozen with it: i
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). "Sign-off" means the `make signoff` run
-of the top's third repair round (flow variant `eco3`) and of the partition (flow variant `base`).
+Figures name the run that made them (records in `runs/`). "Run 1" is the `make signoff` of the
+top's main flow with repeaters on its long clock wires (commit 21018d4 records it), "run 2" the
+same flow with clock buffers moved instead (commit af28115 and later).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 117 MHz (8.547 ns), slow corner, 5% OCV | setup +1.087 ns slow, hold +0.070 ns fast | runs/corr_tile_route.rst |
-| core clock, top | 117 MHz | setup -0.125 ns (4 endpoints, func, slow); hold -0.002 ns fast (1 endpoint), met at slow and typical | runs/melaka_acq_route.rst |
-| ADC sample bus | 65% budget (5.55 ns), 2.2 ns to the capture register | flat timing: setup +1.161 ns slow, hold +0.152 ns fast | runs/flat_timing.rst |
-| ADC gain code | 65% budget | flat timing: setup +1.272 ns slow, hold +0.306 ns fast | runs/flat_timing.rst |
+| core clock, partition | 117 MHz (8.547 ns), slow corner, 5% OCV | setup +1.091 ns slow, hold +0.057 ns fast | `make signoff`, runs/closure.rst |
+| core clock, top | 117 MHz | run 1: setup -0.659 ns (3 endpoints, slow), hold -0.064 ns fast (18 endpoints); RUN2_TIMING | runs/closure.rst |
+| clocks, top | port registers within 0.5 ns of their mean, clock slew at most 150 ps (typical) | run 1: port skew 1.31 ns slow, clock slew 134 ps; RUN2_CLOCKS | runs/closure.rst |
+| ADC sample bus | 65% budget (5.55 ns), 2.2 ns to the capture register | run 1 flat timing: setup +1.174 ns slow, hold +0.178 ns fast | runs/closure.rst |
+| ADC gain code | 65% budget | run 1 flat timing: setup +1.355 ns slow, hold +0.093 ns fast | runs/closure.rst |
 | partition size | about 16,000 cells | 16,642 logic cells at `NUM_CORR` 40 | runs/trial_synthesis.rst |
-| top size | about 15,000 cells of its own | 21,756 logic cells | runs/trial_synthesis.rst |
+| top size | about 15,000 cells of its own | 21,756 logic cells before the bit-mask registers (168 flops more now) | runs/trial_synthesis.rst |
 | job time, 3 ms | ceil(1022/`NUM_CORR`) x 3,375 | 87,750 cycles (top bench, workload run) | signoff bench |
-| full sweep | 5.5 M cycles at 48 correlators | 6.49 M cycles (55.5 ms) at 40, computed | |
-| utilization | 52% top, 54% partition | 56.9% top, 57.4% partition, both routed (`scripts/check_floorplan.tcl`) | runs/melaka_acq_route.rst |
-| channels between partitions | at most 30 um | 30.00 um, empty | runs/melaka_acq_route.rst |
-| centre column routing | no overflow | 0 overflow at global route | runs/melaka_acq_route.rst |
-| static IR drop | 3% per rail (1% partition, 2% top), 2% on AVDD | drop shares (`make drop-shares`): top 0.36%, partition 0.05%, 0.41% in all; AVDD 0.0296 mV (0.0025%) on the routed top | runs/melaka_acq_route.rst |
-| hold at the fast corner | met | partition +0.070 ns; top -0.002 ns (1 endpoint) | runs/melaka_acq_route.rst |
+| full sweep | 5.5 M cycles at 48 correlators, about 6.49 M at 40 | 6,493,818 cycles (55.5 ms), `make sweep` on the top RTL, scene A | runs/closure.rst |
+| utilization | 52% top, 54% partition | 57.3% top (run 1), 57.4% partition, routed (`scripts/check_floorplan.tcl`) | runs/closure.rst |
+| channels between partitions | at most 30 um | 30.00 um, empty | runs/closure.rst |
+| centre column routing | no overflow | 0 overflow at global route (runs 1 and 2) | runs/closure.rst |
+| static IR drop | 3% per rail (1% partition, 2% top), 2% on AVDD | run 1 drop shares: top 0.345%, partition 0.091%, 0.436% in all; AVDD passed | runs/closure.rst |
+| power | | run 1: 142.8 mW top (each partition counted at its own 22.4 mW), typical corner (1.20 V, 25 C), activity of the sustained workload run (`test=workload`), glitch power left out | `make signoff` |
 
 ## Using it
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS`
 counts. It also needs OpenROAD-flow-scripts with the IHP SG13G2 platform, Yosys, OpenROAD,
-Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
+Verilator, Icarus Verilog, KLayout, SymbiYosys (sby) and Python 3 with NumPy.
 
 | command | does |
 |---|---|
@@ -65,8 +70,12 @@ Verilator, Icarus Verilog, KLayout and Python 3 with NumPy.
 | `make sim-tile`, `make sim-top` | the benches in Verilator |
 | `make sim-tile-param` | the partition at `NUM_CORR` 32, 44, 48, 60 and 64 against the model |
 | `make corr_tile-final`, `make corr_tile-abstract` | the routed partition, its GDS and timing views |
-| `make melaka_acq-final`, `make melaka_acq-eco`, `make melaka_acq-eco2`, `make melaka_acq-eco3` | the routed top and its repair rounds: two against sign-off's extraction (`flow/melaka_acq/eco.tcl`), the third against global routes (`flow/melaka_acq/eco_groute.tcl`), which sign-off reads |
-| `make routed-pictures` | the pictures of both routed levels in `runs/` |
+| `make melaka_acq-final`, `make melaka_acq-eco` | the routed top and its one repair stage (`flow/melaka_acq/eco.tcl`: against sign-off's extraction, then against new global routes, then the reroute), which sign-off reads |
+| `make melaka_acq-correlation` | the flow's own timing and electrical figures on the routed top, for comparison with sign-off's |
+| `make routed-pictures`, `make clock-picture` | the pictures of both routed levels and of the top's clock nets in `runs/` |
+| `make handoff` | the hand-off views of both levels into `build/handoff/` (see doc/integration.rst); `make handoff-fault` shows its check refusing an empty and a missing view |
+| `make sweep` | capture and the whole 14-slot sweep on the top RTL, `FIGURE sweep_cycles` (about 2 minutes, outside `make ci`) |
+| `make formal-capture` | the proof that `ms_index` needs no reset (sby); `make formal-capture-faults` shows it failing |
 | `make check-xprop-LEVEL`, `make check-scan-LEVEL` | the four-state reset check and the scan shift check |
 | `make signoff` | every level to GDS, `signoff run --record` at each (the partition first), with the project's own checks on the final databases beside them: scan shift, four-state, floorplan figures, flat timing, AVDD static IR, then the drop shares (`scripts/signoff.sh`) |
 | `make avdd-ir`, `make drop-shares`, `make flat-timing` | the project's own checks one at a time; each has a `-faults` target that shows it failing on bad inputs |
@@ -86,44 +95,39 @@ Build results go to `build/`, which is never committed.
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `model/` | the bit-exact reference model and the scene generator |
 | `tb/`, `tests/` | benches and their generated cases |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration, design review |
 | `runs/` | run table, run records, layout pictures |
 
 ## Open items
 
-- The top is not signed off (runs/melaka_acq_route.rst, `signoff/pending`). After the third
-  repair round sign-off reads setup -0.125 ns on four endpoints (a sample buffer port's SRAM index
-  into its SRAM's bit-mask pins, through 14 hold cells of earlier rounds and a `nor2_1` at 2.15 ns
-  of slew), hold -2 ps on one endpoint at the fast corner, 2 slew and 8 capacitance pins. The
-  round's own timing (the flow's constraints on its own extraction) read setup as met, +0.115 ns,
-  and its global-route estimate read the electrical pins within limits; the long nets carry more
-  capacitance after detailed routing. Why the round's own timing misses the bit-mask path was not
-  traced.
-  A repair that reroutes only the changed nets was tried and stopped: the router refuses its own
-  diagonal patches at partition, macro and port pins (DRT-1010) and then left 384,605 markers.
-- Flat timing on the routed top fails: setup -0.202 ns on the same bit-mask path and hold
-  -0.021 ns on four endpoints at the fast corner (runs/flat_timing.rst).
-- The top's clock tree keeps its level-7 buffers in the centre column, up to 1.4 mm from leaf
-  buffers at the die's lower edge; the third round moved the 11 worst of them halfway. Insertion
-  delay is about 3.1 ns at the slow corner.
-- Rows that hold fixed cells (capture registers, lockup latches) are not cut around the macros in
-  the floorplan, so their supply rails crossed three macros. The repair rounds trim those rails
-  and move the cells beside the macros; the floorplan itself is not fixed.
-- The flow estimates and extracts with 2 ohm vias, nominal capacitance and the platform's Metal5
-  capacitance (half of Metal4's), so it reads timing and electrical figures better than sign-off
-  does; only the repair rounds use sign-off's via resistance and capacitance.
-- The repair rounds' scripts share their routing and reporting steps as copies
-  (`flow/melaka_acq/eco.tcl`, `flow/melaka_acq/eco_groute.tcl`); merging them would change the
-  inputs of rounds already built.
-- The top's scan shift check took 1,072 to 1,344 s on the routed top under load (limit 2,400 s in
+- The top is not signed off (runs/closure.rst, `signoff/pending`). Run 1's `make signoff` failed
+  the clock rules (port skew 1.31 ns: repeaters on the tree's long branches made a tail of
+  registers 1.3 ns late at the south end of the centre column) and missed setup by 0.659 ns,
+  hold by 0.064 ns, and the slew, capacitance and fanout limits on 10 pins. RUN2_OPEN
+- No `make signoff` from a clean checkout was run. The figures come from runs in the project's
+  own build folder, whose stages are redone when their inputs' content changes.
+- The top's clock tree is the tree builder's, with buffers moved toward far loads after it. A
+  trunk designed from the floorplan (centre-column trunk, one branch per region) was not built;
+  repeaters on the builder's tree (run 1) and buffers moved to their loads' centres (a trial,
+  arrivals spread over 2 ns) were worse.
+- The repair stage clears and reroutes every signal net, since the router stops on the routed
+  top's own jogs at macro and port pins when it keeps them (DRT-1010). Its last repair is judged
+  against global routes, so what detailed routing changes is seen only by the next extraction; a
+  second pass is the same stage run again.
+- The tree stage of the top sizes the reset tree up after its hold repair; the stage after it
+  repairs hold again. The repair stage sizes it first.
+- The registers at the SRAM mask and data pins get `sg13g2_sdfrbpq_2` in the repair stage, not
+  in synthesis.
+- Flat timing fails on run 1 (func slow setup -0.767 ns, hold -0.113 ns slow and -0.099 ns
+  fast), on the same causes as the top's sign-off.
+- Release 1.0 is not made, since the top is not signed off.
+- The top's scan shift check took 1,017 to 1,344 s on the routed top under load (limit 2,400 s in
   `make signoff`), so it is not in `make ci`.
-- Four mutants survive the top's mutation check. A read over a capture write to one sample buffer
-  cannot happen, since jobs start only after the capture ends (by reasoning on the scheduler's
-  states; a scratch probe counted no such cycle in the six top runs). `ms_index` without reset is
-  cleared by `arm` before it is read (a formal proof in a scratch run, not committed). The two
-  carrier NCO mutants are caught by the partition's stall run but cannot be told apart at the
-  top, whose read server always answers within 8 cycles.
-- The locked job-time goal is the one for 48 correlators (see `signoff/pending`).
+- Four mutants survive sign-off's mutation check of the top, and each has a project check
+  instead: a bench monitor for a read meeting a capture write (compiled only in the project's own
+  bench build, since sign-off's bench may not reach inside the design), `make formal-capture` for
+  `ms_index` without its reset, and the partition's stall run (`test=stall`, seed 9) for the two
+  carrier NCO mutants, which the top's read server, answering within 8 cycles, cannot show.
 - The ADC views carry the sheet's single timing figure at every corner, so the macro is derated
   10% as a typical-only view, and its minimum clock-to-out is 0 ns until the analog team gives a
   figure. The sheet names no analog input pins, so the views carry none. The ADC has no layout
