@@ -151,3 +151,70 @@ top RTL in Verilator and checks all 14 result words against the model. It printe
 result word, in 104 s of simulation. That is 74 job times of 87,750 cycles plus 318 cycles for
 the last job's peak search and result. The specification's 5.5 M cycles at 48 correlators scale
 by 26/22 to about 6.49 M at 40. The run was made once, on one scene.
+
+Run 2: clock buffers moved toward far loads
+-------------------------------------------
+
+The tree stage now moves each clock buffer whose loads' centre lies more than 300 um away to
+halfway between its driver and that centre (38 buffers); the tree keeps its levels. The longest
+driver-to-load distance went from 1,090 to 841 um, the latter on a root net. At the slow corner
+with placement parasitics (``make melaka_acq-cts-arrivals``) the registers are clocked at 3.25 to
+3.95 ns, with no late tail, and the 98 ``clk`` registers on port paths lie within 0.44 ns (slow),
+0.26 ns (typical) and 0.16 ns (fast) of their mean. The repair stage now also splits the five
+clock roots with 16 loads and gives the 224 registers at the SRAM mask and data pins
+``sg13g2_sdfrbpq_2``.
+
+=============================  ==========  ==========  ==========  ==========  ==========
+stage (own figures)            setup slow  TNS         hold slow   hold fast   slew / cap
+=============================  ==========  ==========  ==========  ==========  ==========
+tree, after repair             +0.284      0           +0.075      +0.050
+global route, after repair     -0.445      -2.87       +0.044
+routed (sign-off extraction)   +0.263      0           -0.195      -0.104      11 / 33
+repair stage, global route     -1.609      -70.29      +0.011      -0.307      43 / 10
+same, after its repair         +0.137      0           +0.173      +0.095      0 / 0
+repair stage, rerouted         -0.029      -0.03       -0.120      -0.046      0 / 0
+=============================  ==========  ==========  ==========  ==========  ==========
+
+Detailed routing of the main flow ended with 0 violations. The repair stage added 124 buffers
+and 34 resized cells for the electrical limits and 397 hold buffers against the routed wires,
+then 97 buffers, 9 resized cells and 252 hold buffers against the new global routes. As in run 1,
+the reroute moved hold by 0.1 to 0.3 ns from what the last repair had judged on global routes.
+
+Sign-off of run 2 at the top level alone (``signoff run signoff/melaka_acq.toml --record``; the
+partition was unchanged and had passed in run 1's ``make signoff``)::
+
+    fail setup/func/slow_1p08V_125C: -0.029446 ns, u_sample_buffer/u_capture_ctrl/write_index[1]$_DFFE_PN0P_/Q to u_sample_buffer/u_port0/sram_enable[14]$_DFF_PN0_/D; 1 of 13274 endpoints miss
+    fail hold/func/slow_1p08V_125C: -0.11976 ns, u_result_queue/entry[7].word[43]$_DFF_P_/Q to u_result_queue/entries[0]$_DFFE_PN0P_/SCD; 9 of 13268 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.045942 ns, u_peak_select/slot[9].value[4]$_DFF_PN0_/Q to u_peak_select/push_data[32]$_DFFE_PN0P_/D; 14 of 13268 endpoints miss
+    fail port_skew/func/slow_1p08V_125C/clk: 0.58718 ns (at most 0.5), u_rst_core/u_sync/stage2$_DFF_PN0_/CLK at 3.758, mean 3.171; 1 of 97 port registers over
+    fail pending/*: nothing fails under the pending row melaka_acq:electrical:*: remove the row
+
+Every slew, capacitance and fanout limit was met, and the row for them has gone from the pending
+list. The flow's own figures on the same database (``make melaka_acq-correlation``: setup
+-0.0294 ns, hold -0.1198 ns slow and -0.0459 ns fast, 0 slew and 0 capacitance pins) equal
+sign-off's to 0.1 ps. RUN2_VERDICT
+
+The project's own checks on run 2: floorplan figures passed (57.0% utilization, 9 chains), AVDD
+static IR passed, four-state reset passed, SCAN2_RESULT. Flat timing failed: func slow setup
+-0.096 ns (1 endpoint), hold -0.175 ns slow (16) and -0.089 ns fast (32); the ADC sample bus met
+setup by +1.151 to +1.452 ns (slow) and hold by +0.176 to +0.319 ns (fast), the gain code by
++1.372 to +1.968 ns and +0.096 to +0.319 ns.
+
+Burn-down by class
+------------------
+
+=================  ===============================  =============================  =============================
+class              third repair round (sign-off)    run 1 (make signoff)           run 2 (top sign-off)
+=================  ===============================  =============================  =============================
+setup, slow        -0.125 ns, 4 endpoints           -0.659 ns, 3                   -0.029 ns, 1
+hold               -0.002 ns fast, 1                -0.064 ns fast, 18             -0.120 ns slow, 9; -0.046 fast, 14
+electrical         2 slew, 8 capacitance            4 slew, 1 capacitance, 5 fan.  none
+clocks             passed                           port skew 1.31 ns              port skew 0.587 ns
+DRC / LVS          passed / passed                  passed / passed                RUN2_DRC
+flat timing        setup -0.202, hold -0.021        setup -0.767, hold -0.113      setup -0.096, hold -0.175
+=================  ===============================  =============================  =============================
+
+What stays open: the reroute at the end of the repair stage moves hold by up to 0.3 ns and setup
+by up to 0.17 ns from what its last repair judged on global routes, and a second pass of the same
+stage was not run in this session; the reset synchronizer sits 0.09 ns past the port-skew limit;
+no trunk of the project's own was built.

@@ -15,8 +15,10 @@ stage, runs/closure.rst) printed `SIGNOFF FAIL melaka_acq (not signed off): 27 p
 clocks; open: slack, electrical`. DRC, LVS, antenna, IR, power and every other check passed there.
 Setup missed by 0.659 ns on 3 endpoints, hold by 0.064 ns on 18 at the fast corner, port skew was
 1.31 ns against 0.5 ns, and 4 slew, 1 capacitance and 5 clock fanout pins were over. The flow has
-since changed its clock tree stage and repair stage for these causes, and run 2 was built with
-it; RUN2_STATUS Every miss is a row in `signoff/pending` and is listed under open items below.
+since changed its clock tree stage and repair stage for these causes. Run 2, built with it and
+signed off at the top level alone, meets every electrical limit and misses setup by 0.029 ns on
+one endpoint, hold by 0.120 ns (slow, 9 endpoints) and 0.046 ns (fast, 14), and port skew by
+0.087 ns on one register; RUN2_VERDICT_README Every miss is a row in `signoff/pending` and is listed under open items below.
 Flat timing fails on the same paths.
 
 ## RTL freeze
@@ -44,15 +46,15 @@ same flow with clock buffers moved instead (commit af28115 and later).
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, partition | 117 MHz (8.547 ns), slow corner, 5% OCV | setup +1.091 ns slow, hold +0.057 ns fast | `make signoff`, runs/closure.rst |
-| core clock, top | 117 MHz | run 1: setup -0.659 ns (3 endpoints, slow), hold -0.064 ns fast (18 endpoints); RUN2_TIMING | runs/closure.rst |
-| clocks, top | port registers within 0.5 ns of their mean, clock slew at most 150 ps (typical) | run 1: port skew 1.31 ns slow, clock slew 134 ps; RUN2_CLOCKS | runs/closure.rst |
-| ADC sample bus | 65% budget (5.55 ns), 2.2 ns to the capture register | run 1 flat timing: setup +1.174 ns slow, hold +0.178 ns fast | runs/closure.rst |
-| ADC gain code | 65% budget | run 1 flat timing: setup +1.355 ns slow, hold +0.093 ns fast | runs/closure.rst |
+| core clock, top | 117 MHz | run 1: setup -0.659 ns (3 endpoints, slow), hold -0.064 ns fast (18 endpoints); run 2: setup -0.029 ns (1), hold -0.120 ns slow (9), -0.046 ns fast (14) | runs/closure.rst |
+| clocks, top | port registers within 0.5 ns of their mean, clock slew at most 150 ps (typical) | run 1: port skew 1.31 ns slow, clock slew 134 ps; run 2: port skew 0.587 ns slow (1 of 97 registers over) | runs/closure.rst |
+| ADC sample bus | 65% budget (5.55 ns), 2.2 ns to the capture register | run 2 flat timing: setup +1.151 ns slow, hold +0.176 ns fast | runs/closure.rst |
+| ADC gain code | 65% budget | run 2 flat timing: setup +1.372 ns slow, hold +0.096 ns fast | runs/closure.rst |
 | partition size | about 16,000 cells | 16,642 logic cells at `NUM_CORR` 40 | runs/trial_synthesis.rst |
 | top size | about 15,000 cells of its own | 21,756 logic cells before the bit-mask registers (168 flops more now) | runs/trial_synthesis.rst |
 | job time, 3 ms | ceil(1022/`NUM_CORR`) x 3,375 | 87,750 cycles (top bench, workload run) | signoff bench |
 | full sweep | 5.5 M cycles at 48 correlators, about 6.49 M at 40 | 6,493,818 cycles (55.5 ms), `make sweep` on the top RTL, scene A | runs/closure.rst |
-| utilization | 52% top, 54% partition | 57.3% top (run 1), 57.4% partition, routed (`scripts/check_floorplan.tcl`) | runs/closure.rst |
+| utilization | 52% top, 54% partition | 57.0% top (run 2), 57.4% partition, routed (`scripts/check_floorplan.tcl`) | runs/closure.rst |
 | channels between partitions | at most 30 um | 30.00 um, empty | runs/closure.rst |
 | centre column routing | no overflow | 0 overflow at global route (runs 1 and 2) | runs/closure.rst |
 | static IR drop | 3% per rail (1% partition, 2% top), 2% on AVDD | run 1 drop shares: top 0.345%, partition 0.091%, 0.436% in all; AVDD passed | runs/closure.rst |
@@ -103,7 +105,10 @@ Build results go to `build/`, which is never committed.
 - The top is not signed off (runs/closure.rst, `signoff/pending`). Run 1's `make signoff` failed
   the clock rules (port skew 1.31 ns: repeaters on the tree's long branches made a tail of
   registers 1.3 ns late at the south end of the centre column) and missed setup by 0.659 ns,
-  hold by 0.064 ns, and the slew, capacitance and fanout limits on 10 pins. RUN2_OPEN
+  hold by 0.064 ns, and the slew, capacitance and fanout limits on 10 pins. Run 2 misses setup by
+  0.029 ns, hold by 0.120 ns, and the port-skew limit by 0.087 ns; the reroute at the end of the
+  repair stage moves hold by up to 0.3 ns from what its last repair judged, and a second pass of
+  the same stage was not run.
 - No `make signoff` from a clean checkout was run. The figures come from runs in the project's
   own build folder, whose stages are redone when their inputs' content changes.
 - The top's clock tree is the tree builder's, with buffers moved toward far loads after it. A
@@ -118,8 +123,8 @@ Build results go to `build/`, which is never committed.
   repairs hold again. The repair stage sizes it first.
 - The registers at the SRAM mask and data pins get `sg13g2_sdfrbpq_2` in the repair stage, not
   in synthesis.
-- Flat timing fails on run 1 (func slow setup -0.767 ns, hold -0.113 ns slow and -0.099 ns
-  fast), on the same causes as the top's sign-off.
+- Flat timing fails on run 2 (func slow setup -0.096 ns, hold -0.175 ns slow and -0.089 ns
+  fast) as on run 1 (setup -0.767 ns), on the same causes as the top's sign-off.
 - Release 1.0 is not made, since the top is not signed off.
 - The top's scan shift check took 1,017 to 1,344 s on the routed top under load (limit 2,400 s in
   `make signoff`), so it is not in `make ci`.
