@@ -200,6 +200,9 @@ static IR passed, four-state reset passed, SCAN2_RESULT. Flat timing failed: fun
 setup by +1.151 to +1.452 ns (slow) and hold by +0.176 to +0.319 ns (fast), the gain code by
 +1.372 to +1.968 ns and +0.096 to +0.319 ns.
 
+The pictures of the routed top (``runs/melaka_acq_route.png``) and of its clock nets
+(``runs/melaka_acq_clock.png``, ``make clock-picture``) are of run 2.
+
 Burn-down by class
 ------------------
 
