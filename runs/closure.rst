@@ -192,13 +192,20 @@ partition was unchanged and had passed in run 1's ``make signoff``)::
 Every slew, capacitance and fanout limit was met, and the row for them has gone from the pending
 list. The flow's own figures on the same database (``make melaka_acq-correlation``: setup
 -0.0294 ns, hold -0.1198 ns slow and -0.0459 ns fast, 0 slew and 0 capacitance pins) equal
-sign-off's to 0.1 ps. RUN2_VERDICT
+sign-off's to 0.1 ps. The run ended::
+
+    SIGNOFF FAIL melaka_acq (not signed off): 27 passed; failed: clocks, electrical; open: slack; not applicable: frozen, rebuilt, faults, record
+
+The electrical check failed only on its stale pending row. DRC passed (3,241 s), LVS passed 11
+of 11, levels and goals passed, clock slew at the typical corner was 147 ps (limit 150 ps), and
+power 140.2 mW (typical corner, workload run). Drop shares with the partition's run 1 report:
+0.344% top and 0.091% partition, 0.435% of 3%.
 
 The project's own checks on run 2: floorplan figures passed (57.0% utilization, 9 chains), AVDD
-static IR passed, four-state reset passed, SCAN2_RESULT. Flat timing failed: func slow setup
--0.096 ns (1 endpoint), hold -0.175 ns slow (16) and -0.089 ns fast (32); the ADC sample bus met
-setup by +1.151 to +1.452 ns (slow) and hold by +0.176 to +0.319 ns (fast), the gain code by
-+1.372 to +1.968 ns and +0.096 to +0.319 ns.
+static IR passed, four-state reset passed, and scan shift passed through all 9 chains (924 s). Flat
+timing failed: func slow setup -0.096 ns (1 endpoint), hold -0.175 ns slow (16) and -0.089 ns fast
+(32); the ADC sample bus met setup by +1.151 to +1.452 ns (slow) and hold by +0.176 to +0.319 ns
+(fast), the gain code by +1.372 to +1.968 ns and +0.096 to +0.319 ns.
 
 The pictures of the routed top (``runs/melaka_acq_route.png``) and of its clock nets
 (``runs/melaka_acq_clock.png``, ``make clock-picture``) are of run 2.
@@ -213,7 +220,7 @@ setup, slow        -0.125 ns, 4 endpoints           -0.659 ns, 3                
 hold               -0.002 ns fast, 1                -0.064 ns fast, 18             -0.120 ns slow, 9; -0.046 fast, 14
 electrical         2 slew, 8 capacitance            4 slew, 1 capacitance, 5 fan.  none
 clocks             passed                           port skew 1.31 ns              port skew 0.587 ns
-DRC / LVS          passed / passed                  passed / passed                RUN2_DRC
+DRC / LVS          passed / passed                  passed / passed                passed / passed
 flat timing        setup -0.202, hold -0.021        setup -0.767, hold -0.113      setup -0.096, hold -0.175
 =================  ===============================  =============================  =============================
 

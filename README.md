@@ -10,7 +10,7 @@ of each slot leaves on a 64-bit valid/ready link.
 ![routed top level](runs/melaka_acq_route.png)
 
 **Status: not signed off.** The partition is signed off (`SIGNOFF PASS corr_tile: 29 passed`).
-The top is not. Its last whole sign-off (`make signoff`, run 1 of the main flow with one repair
+The top is not. Its last `make signoff` (run 1 of the main flow with one repair
 stage, runs/closure.rst) printed `SIGNOFF FAIL melaka_acq (not signed off): 27 passed; failed:
 clocks; open: slack, electrical`. DRC, LVS, antenna, IR, power and every other check passed there.
 Setup missed by 0.659 ns on 3 endpoints, hold by 0.064 ns on 18 at the fast corner, port skew was
@@ -18,8 +18,11 @@ Setup missed by 0.659 ns on 3 endpoints, hold by 0.064 ns on 18 at the fast corn
 since changed its clock tree stage and repair stage for these causes. Run 2, built with it and
 signed off at the top level alone, meets every electrical limit and misses setup by 0.029 ns on
 one endpoint, hold by 0.120 ns (slow, 9 endpoints) and 0.046 ns (fast, 14), and port skew by
-0.087 ns on one register; RUN2_VERDICT_README Every miss is a row in `signoff/pending` and is listed under open items below.
-Flat timing fails on the same paths.
+0.087 ns on one register; that run printed `SIGNOFF FAIL melaka_acq (not signed off): 27 passed;
+failed: clocks, electrical; open: slack`, the electrical check failing only on a pending row that
+had nothing left under it (since removed). DRC and LVS passed in both runs. Every miss is a
+row in `signoff/pending` and is listed under open items below. Flat timing fails on the same
+paths.
 
 ## RTL freeze
 
@@ -47,7 +50,7 @@ same flow with clock buffers moved instead (commit af28115 and later).
 |---|---|---|---|
 | core clock, partition | 117 MHz (8.547 ns), slow corner, 5% OCV | setup +1.091 ns slow, hold +0.057 ns fast | `make signoff`, runs/closure.rst |
 | core clock, top | 117 MHz | run 1: setup -0.659 ns (3 endpoints, slow), hold -0.064 ns fast (18 endpoints); run 2: setup -0.029 ns (1), hold -0.120 ns slow (9), -0.046 ns fast (14) | runs/closure.rst |
-| clocks, top | port registers within 0.5 ns of their mean, clock slew at most 150 ps (typical) | run 1: port skew 1.31 ns slow, clock slew 134 ps; run 2: port skew 0.587 ns slow (1 of 97 registers over) | runs/closure.rst |
+| clocks, top | port registers within 0.5 ns of their mean, clock slew at most 150 ps (typical) | run 1: port skew 1.31 ns slow, clock slew 134 ps; run 2: port skew 0.587 ns slow (1 of 97 registers over), clock slew 147 ps | runs/closure.rst |
 | ADC sample bus | 65% budget (5.55 ns), 2.2 ns to the capture register | run 2 flat timing: setup +1.151 ns slow, hold +0.176 ns fast | runs/closure.rst |
 | ADC gain code | 65% budget | run 2 flat timing: setup +1.372 ns slow, hold +0.096 ns fast | runs/closure.rst |
 | partition size | about 16,000 cells | 16,642 logic cells at `NUM_CORR` 40 | runs/trial_synthesis.rst |
@@ -57,8 +60,8 @@ same flow with clock buffers moved instead (commit af28115 and later).
 | utilization | 52% top, 54% partition | 57.0% top (run 2), 57.4% partition, routed (`scripts/check_floorplan.tcl`) | runs/closure.rst |
 | channels between partitions | at most 30 um | 30.00 um, empty | runs/closure.rst |
 | centre column routing | no overflow | 0 overflow at global route (runs 1 and 2) | runs/closure.rst |
-| static IR drop | 3% per rail (1% partition, 2% top), 2% on AVDD | run 1 drop shares: top 0.345%, partition 0.091%, 0.436% in all; AVDD passed | runs/closure.rst |
-| power | | run 1: 142.8 mW top (each partition counted at its own 22.4 mW), typical corner (1.20 V, 25 C), activity of the sustained workload run (`test=workload`), glitch power left out | `make signoff` |
+| static IR drop | 3% per rail (1% partition, 2% top), 2% on AVDD | run 2 drop shares: top 0.344%, partition 0.091%, 0.435% in all; AVDD passed | runs/closure.rst |
+| power | | run 2: 140.2 mW top (each partition counted at its own 22.4 mW), typical corner (1.20 V, 25 C), activity of the sustained workload run (`test=workload`), glitch power left out | `make signoff` |
 
 ## Using it
 
