@@ -365,6 +365,10 @@ registers                              (0 ns minimum clock-to-out) sees one edge
 core reset register                    four levels ahead of the leaves, since its reset tree is deep
 long branches                          a buffer whose loads' centre lies more than 300 um away moves
                                        halfway toward it, so the long wire is split between two nets
+late port registers                    in the repair stage, a register on a port path clocked more
+                                       than 0.4 ns after its clock's mean over the port registers
+                                       joins the net ahead of its leaf buffer (up the tree), while
+                                       that net stays within the fanout limit
 =====================================  ================================================================
 
 The targets come from sign-off's clock rules. Registers on port paths must lie within 500 ps of

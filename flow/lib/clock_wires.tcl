@@ -167,3 +167,70 @@ proc ::split_wide_clock_nets {limit} {
   }
   puts "clock nets split: $split"
 }
+
+# Registers at the ports are held to the sign-off limit on their clock's
+# distance from the mean arrival of the port registers of that clock. One whose
+# clock comes later than the mean by more than the margin moves up the tree:
+# its clock pin joins the net ahead of its buffer, while that net has room
+# under the fanout limit. The skipped ports are those that mode constants or
+# exceptions take off port timing (scan controls, resets).
+proc ::sta_pin {iterm} {
+  set cell [sta::find_instance [[$iterm getInst] getName]]
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq [[$iterm getMTerm] getName]} {
+      return $pin
+    }
+  }
+  error "no timing pin for [[$iterm getInst] getName] [[$iterm getMTerm] getName]"
+}
+
+# midway between early and late, as flow/lib/clock_arrivals.tcl reads it
+proc ::clock_arrival {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}
+
+proc ::pull_in_late_port_registers {margin limit skipped} {
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $skipped && ![sta::is_clock_src [sta::get_port_pin $port]]} {
+      lappend inputs $port
+    }
+  }
+  set registers [dict create]
+  foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    if {[get_property $pin lib_pin_name] eq "RESET_B"} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock] || [string match *lgcp* [[$inst getMaster] getName]]} continue
+    set clock_iterm [lindex [lmap iterm [$inst getITerms] {
+      expr {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL" ? $iterm : [continue]}}] 0]
+    if {$clock_iterm eq ""} continue
+    set clock_pin [::sta_pin $clock_iterm]
+    set clock [get_full_name [lindex [get_property $clock_pin clocks] 0]]
+    dict set registers [$inst getName] [list $clock $clock_iterm [::clock_arrival $clock_pin]]
+  }
+  set sums [dict create]
+  dict for {name entry} $registers {
+    lassign $entry clock iterm time
+    dict lappend sums $clock $time
+  }
+  set moved 0
+  dict for {name entry} $registers {
+    lassign $entry clock clock_iterm time
+    set times [dict get $sums $clock]
+    set late [expr {$time - [tcl::mathop::+ {*}$times] / [llength $times]}]
+    while {$late > $margin} {
+      set driver [[$clock_iterm getNet] getFirstOutput]
+      if {$driver eq "NULL"} break
+      set buffer [$driver getInst]
+      set input [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+      set parent [$input getNet]
+      if {$parent eq "NULL" || [llength [$parent getITerms]] > $limit} break
+      set gained [expr {[::clock_arrival [::sta_pin $clock_iterm]] - [::clock_arrival [::sta_pin $input]]}]
+      $clock_iterm connect $parent
+      set late [expr {$late - $gained}]
+      puts [format "%s (%s): clock pin moved to %s, about %.3f ns from the mean" $name $clock [$parent getName] $late]
+      incr moved
+    }
+  }
+  puts "port registers: [dict size $registers]; clock pins moved up their trees: $moved"
+}

@@ -5,39 +5,7 @@ set_propagated_clock [all_clocks]
 set_max_fanout 8 [current_design]
 source flow/lib/reset_tree.tcl
 
-proc report_state {label} {
-  foreach corner $::env(CORNERS) {
-    puts [format "%s, %s corner: setup %.3f ns (total %.3f), hold %.3f ns (total %.3f)" $label $corner \
-      [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
-      [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
-  }
-  puts [format "%s: %d slew and %d capacitance violations" $label \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
-proc read_extraction {label} {
-  foreach {corner spef} [::extract_corners $::env(CORNERS) $::env(RESULTS_DIR)/eco_$label] {
-    read_spef -corner $corner $spef
-  }
-}
-
-# only new and resized cells move; the others are locked while they are legalized
-proc legalize_changes {routed_cells} {
-  set locked {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed_cells $name] &&
-        [dict get $routed_cells $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement -max_displacement {600 300}
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
+source flow/melaka_acq/eco_lib.tcl
 
 # Margins: detailed routes carry up to a fifth more capacitance than the
 # global routes that the second pass judges, and hold buffers and legalizing
@@ -58,10 +26,7 @@ unset_clock_uncertainty -setup -hold [get_pins u_sample_buffer/u_sbuf*/u_macro/A
 
 # the cells as routed, to find what repair adds or resizes
 remove_fillers
-set routed_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set routed_cells [$inst getName] [[$inst getMaster] getName]
-}
+set routed_cells [cell_masters]
 
 # Clock roots that the tree builder left over the fanout limit are split, and
 # the registers at the sample buffer SRAMs' bit-mask and data pins take the
@@ -82,11 +47,13 @@ puts "registers at the SRAM mask and data pins sized up: $sized"
 # repair against the routed wires as sign-off extracts them
 read_extraction before
 report_state "routed"
+# sign-off's port-skew limit is 0.5 ns; its mean counts the registers of one clock
+::pull_in_late_port_registers 0.4 8 {scan_en scan_mode rst_n presetn}
 repair
 legalize_changes $routed_cells
 
-# Every signal net is routed again. The router stops on the routed top's own
-# wires (DRT-1010, off-grid jogs at macro and port pins) when it keeps them.
+# Every signal net is routed again, so that the next repair judges all of them
+# on one set of global routes.
 set cleared 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -113,23 +80,16 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 estimate_parasitics -global_routing
 report_state "repaired at global route"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+route_antennas
+
 if {![design_is_routed]} {
   error "the ECO left unrouted nets"
 }
-
-# fill once the antenna diodes have their sites
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-# extraction drops the router's patches, so the database is written first
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-read_extraction after
-report_state "after repair"
+# The last round runs in a session of its own (flow/melaka_acq/eco_rounds.tcl),
+# since in this one the global routes' parasitics stand behind the extraction
+# and repair stops on them (EST-0104). Extraction drops the router's patches,
+# which the router then refuses (DRT-1010), so the database is written first.
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_routed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_0_eco_routed.sdc
+read_extraction routed
+report_state "rerouted"
