@@ -3,6 +3,7 @@ load_design 6_0_eco_routed.odb 6_0_eco_routed.sdc
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 set_max_fanout 8 [current_design]
+source flow/lib/clock_wires.tcl
 source flow/melaka_acq/eco_lib.tcl
 # fill goes in at the end, once the last antenna diodes have their sites
 remove_fillers
@@ -22,10 +23,17 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/eco_routed_$corner.spef
 }
 report_state "rerouted"
-if {[below 0.05]} {
+# Sign-off allows 150 ps of clock slew at register pins at the typical corner.
+# Run 3 read 0.152 and 0.251 ns there on two pins that read 0.204 and 0.330 ns
+# at the slow corner, so 0.19 ns at the slow corner stands for the limit.
+set slow_clock_pins [::clock_pins_over 0.19]
+puts "register clock pins over 0.19 ns of slew: [llength $slow_clock_pins]"
+if {[llength $slow_clock_pins] || [below 0.05]} {
   set pins [net_pins]
   set cells [cell_masters]
   global_route -start_incremental -allow_congestion
+  ::upsize_slow_clock_drivers $slow_clock_pins
+  ::rehang_slow_clock_pins 0.19 100 8
   if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
     repair_design -slew_margin 10 -cap_margin 10 -verbose
   }
@@ -61,3 +69,4 @@ orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 read_extraction after
 report_state "after repair"
+puts "register clock pins over 0.19 ns of slew: [llength [::clock_pins_over 0.19]]"
