@@ -250,38 +250,41 @@ STA must supply or replace by the mean clock arrival at the port registers.
 Open items
 ----------
 
-* The top is not signed off. Its open setup, hold, clock and electrical items are listed in the
-  sign-off pending list with their figures, and flat timing of both levels fails on the same
-  paths. The views delivered today are those of the top's current database.
+* Both levels are signed off (release 1.0). No ``make signoff`` from a clean clone of the release
+  commit was run; the views delivered are those of the release databases.
 * The ADC's minimum clock-to-out, hold time, corner figures, analog input pins and layout are
   open with the analog team. Until then hold on the sample bus and ``GAIN`` is checked against
   assumed figures.
 * The timing models cover ``func`` only. Timing of ``shift`` at the chip needs the netlists and
   SPEF, or the top's own sign-off.
+* The top's clock tree is the tree builder's with repairs (see the specification's clock tree
+  section); registers behind clock gates and on the register tree share no clock path below
+  ``clk``, so an integrator who reroutes the top's clock nets must time hold again.
 
 Release figures
 ---------------
 
-Release 1.0 has not been made, since the top is not signed off. The figures of the release run
-belong here, and none is given before that run.
+Release 1.0 is commit ef3134a, run 3b of the run records (its repair stage ran in two parts, and
+no ``make signoff`` from a clean clone of it was run). Timing figures are sign-off's, flat timing
+and the ADC paths the project's own check.
 
-=========================================  ===========  =======  =====
-figure                                     corner       value    run
-=========================================  ===========  =======  =====
-worst setup slack, ``func``                slow
-worst hold slack, ``func``                 fast
-worst setup slack, ``shift``               slow
-worst hold slack, ``shift``                fast
-``clk`` insertion delay at the pins        slow
-``clk`` insertion delay at the pins        fast
-``pclk`` insertion delay at the pins       slow
-slew and capacitance misses                slow
-flat timing, worst setup slack             slow
-flat timing, worst hold slack              fast
-sample bus to capture register slack       slow
-``GAIN`` pin slack                         slow
-static drop, ``VDD``, top and partition    typical
-static drop, ``AVDD`` at the ADC pins      typical
-sign-off verdict, ``corr_tile``
-sign-off verdict, ``melaka_acq``
-=========================================  ===========  =======  =====
+=========================================  ===========  ===================  ======
+figure                                     corner       value                run
+=========================================  ===========  ===================  ======
+worst setup slack, ``func``                slow         +0.122 ns            3b
+worst hold slack, ``func``                 fast         +0.088 ns            3b
+worst setup slack, ``shift``               slow         +1.762 ns            3b
+worst hold slack, ``shift``                fast         +0.088 ns            3b
+``clk`` insertion delay at the registers   slow         2.47 to 3.70 ns      3b
+``clk`` insertion delay at the registers   fast         0.99 to 1.53 ns      3b
+``pclk`` insertion delay at the registers  slow         0.38 to 0.40 ns      3b
+slew and capacitance misses                every        0 / 0                3b
+flat timing, worst setup slack             slow         +0.058 ns            3b
+flat timing, worst hold slack              fast         +0.038 ns            3b
+sample bus to capture register slack       slow         +1.149 ns            3b
+``GAIN`` pin slack                         slow         +1.374 ns            3b
+static drop, ``VDD``, top and partition    typical      0.343% + 0.091%      3b
+static drop, ``AVDD`` at the ADC pins      typical      0.0025% (0.030 mV)   3b
+sign-off verdict, ``corr_tile``                         ``SIGNOFF PASS``     3
+sign-off verdict, ``melaka_acq``                        ``SIGNOFF PASS``     3b
+=========================================  ===========  ===================  ======

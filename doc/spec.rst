@@ -386,12 +386,11 @@ their mean. The
 partitions' ``clk`` pins are reached at 1.51 to 1.73 ns (slow), the SRAM clocks at 2.64 to
 2.78 ns and the ADC at 3.34 ns.
 
-Routed and repaired (run 2, the flow's own extraction, ``flow/lib/clock_arrivals.tcl``), the mean
-over the registers of both clocks is 3.13 ns slow and 1.27 ns fast. The ``clk`` registers on port
-paths lie within 0.83 ns (slow) and 0.36 ns (fast) of their mean, midway between early and late
-arrival; sign-off's measure puts the core reset synchronizer's second stage 0.587 ns after the
-mean at the slow corner, the only one of 97 over the 0.5 ns target. The partitions' ``clk`` pins
-are reached at 1.25 to 1.51 ns, the SRAM clocks at 2.39 to 2.63 ns and the ADC at 3.11 ns (slow).
+Routed and repaired (run 3b, the flow's own extraction, ``flow/lib/clock_arrivals.tcl``), the
+mean over the registers of both clocks is 3.07 ns slow and 1.24 ns fast. The partitions' ``clk``
+pins are reached at 1.23 to 1.51 ns, the SRAM clocks at 2.21 to 2.62 ns and the ADC at 3.07 ns
+(slow). Sign-off (run 3b) reads the ``clk`` registers at 2.47 to 3.70 ns (mean 3.11 ns) at the slow corner, the registers on port paths within 0.426 ns of their mean (limit 0.5 ns), and at most 113 ps of clock slew at the typical corner (limit 150 ps). On run 2, before the repair stage moved late port registers up
+their trees, sign-off read the core reset synchronizer's second stage 0.587 ns after the mean.
 
 Timing budgets
 --------------

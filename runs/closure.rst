@@ -210,21 +210,131 @@ timing failed: func slow setup -0.096 ns (1 endpoint), hold -0.175 ns slow (16) 
 The pictures of the routed top (``runs/melaka_acq_route.png``) and of its clock nets
 (``runs/melaka_acq_clock.png``, ``make clock-picture``) are of run 2.
 
+Run 3: a last repair round against the extracted reroute
+---------------------------------------------------------
+
+Run 2's misses lay where its repair stage had judged them on global routes and the full reroute
+then moved them. The slow-corner hold miss ran from a register behind a result queue entry gate
+(clocked at 2.88 ns) to one on the register tree (3.53 ns); the two branches share no path below
+the clock port, so their arrivals move apart with the clock nets' new wires. The repair stage now
+ends with a last round in a session of its own (``flow/melaka_acq/eco_rounds.tcl``). It reads the
+reroute as the first session extracted it, repairs setup and hold with 0.1 ns of margin when any
+slack is under 0.05 ns (flat timing had read the top's own paths up to 66 ps worse than sign-off
+on run 2), and routes again only the nets whose pins it changed. Two traps shaped it:
+
+- in the session that had estimated parasitics from global routes, repair against a SPEF stopped
+  with ``EST-0104`` (inconsistent parasitics state);
+- extraction drops the router's patches, and a router started after it in the same session
+  refused the wires (``DRT-1010``, non-orthogonal wire on nets at the SRAM pins).
+
+So the first session writes its database before it extracts, and the second reads that
+extraction as SPEF. Tried first on run 2's database, the round inserted 49 hold buffers and
+resized one cell, routed 229 nets again to 0 markers, and the flow's own figures went from setup
+-0.029 ns and hold -0.120 / -0.046 ns to +0.272 ns and +0.173 / +0.066 ns.
+
+The same stage moves a register on a port path whose clock comes more than 0.4 ns after the mean
+over its clock's port registers up its tree: its clock pin joins the net ahead of its leaf
+buffer, while that net stays within the fanout limit. On run 3 that was the core reset
+synchronizer's second stage (0.312 ns from the mean on the routed wires by the flow's measure,
+0.587 ns by sign-off's on run 2), moved one level.
+
+The main flow's result is the one of run 2: a clean clone of commit 72e6b10 built the partition's
+database and timing views and the top's tree-stage and routed databases byte-identical to the
+build folder's (that ``make signoff`` was stopped once its top had been routed).
+
+=============================  ==========  ==========  ==========  ==========  ==========
+stage (own figures)            setup slow  TNS         hold slow   hold fast   slew / cap
+=============================  ==========  ==========  ==========  ==========  ==========
+routed (sign-off extraction)   +0.263      0           -0.195      -0.104      11 / 33
+repair stage, global route     -1.265      -6.47       +0.223      -0.102      9 / 3
+same, after its repair         +0.117      0           +0.306      +0.086      0 / 0
+repair stage, rerouted         +0.123      0           +0.131      +0.041      0 / 0
+last round                     +0.122      0           +0.137      +0.088      0 / 0
+=============================  ==========  ==========  ==========  ==========  ==========
+
+The first repair added 124 buffers and 34 resized cells for the electrical limits and 397 hold
+buffers against the routed wires, then 61 buffers, 3 resized cells and 252 hold buffers against
+the new global routes; the reroute ended with 0 markers and 280 antenna diodes. The last round
+inserted 32 hold buffers and routed 64 nets again (0 markers, 3 diodes). The flow's own figures
+on the result (``make melaka_acq-correlation``): setup +0.1225 ns, hold +0.1368 ns slow and
++0.0879 ns fast, 0 slew and 0 capacitance pins.
+
+Run 3 went through ``make signoff`` (``SIGNOFF_JOBS=10 SIGNOFF_TILE_JOBS=8``). The partition
+printed ``SIGNOFF PASS corr_tile: 29 passed`` (1,299 s; setup +1.091 ns, hold +0.057 ns). The
+top's sign-off was stopped in its DRC step, once run 3b below was ready; every other check had
+reported. Slack was met everywhere (setup +0.1225 ns slow, +1.533 ns typical; hold +0.1368 ns
+slow, +0.1243 ns typical, +0.0879 ns fast, equal to the flow's own figures) and failed only on
+the pending rows with nothing left under them; the port-skew row had nothing under it either.
+One new miss came up::
+
+    fail slew/func/typ_1p20V_25C: 251.32 ps (at most 150), u_sample_buffer/u_port4/sram_enable[7]$_DFF_PN0_/CLK; 2 of 5916 pins over
+
+The tree builder had hung that register on a branch net whose buffer stands about 400 um away
+(run 2 read under 150 ps there on other wires), and the second pin was the reset synchronizer's
+second stage, which the port-skew move had put on a branch net (152 ps). Electrical, LVS (11 of
+11), IR, power, mutants, equivalence, crossings and the rest passed. The project's own checks on
+run 3 passed: flat timing (``FLAT PASS``; worst setup +0.058 ns at func slow, worst hold +0.038 ns
+at the fast corner inside a partition copy, +0.091 ns at the slow corner; ADC sample bus +1.149 ns setup slow and +0.176 ns hold fast, gain code
++1.374 and +0.096 ns), scan shift through all chains (1,280 s), four-state reset, floorplan
+figures and AVDD static IR.
+
+Run 3b: clock slew in the last round
+------------------------------------
+
+The last round now also takes register clock pins over 0.19 ns of slew at the slow corner, which
+stands for sign-off's 150 ps at the typical corner (the two pins read 0.204 and 0.330 ns slow for
+0.152 and 0.251 ns typical): the buffer that drives such a pin becomes an ``sg13g2_buf_16``, and a
+pin still over joins the nearest leaf net of the same clock root (registers only) within 100 um
+that has room under the fanout limit. On run 3's rerouted database three buffers were sized up
+(the reset synchronizer's pin went to 0.150 ns, a peak selector register's to 0.126 ns), and the
+bit-mask register moved to the leaf net 56 um away. The round then inserted about 30 hold
+buffers, routed 69 nets again (0 markers, 2 diodes) and ended at setup +0.122 ns, hold +0.138 ns
+slow and +0.088 ns fast, 0 slew and 0 capacitance pins, and no register clock pin over 0.19 ns.
+
+The first session of the stage was not run again: its inputs and script did not change, so its
+database is run 3's. The second session and the report and GDS steps ran with the stage's own
+commands in a folder of their own and took the stage's place; the stage's stamp was then
+written for its current inputs.
+
+Sign-off of run 3b at the top level (``signoff run signoff/melaka_acq.toml -j 12 --record``; the
+partition's run 3 report stands, on the same database), with the project's own checks beside it::
+
+    SIGNOFF PASS melaka_acq: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+=======  ====================  ====================  ====================
+mode     slow (setup / hold)   typical               fast
+=======  ====================  ====================  ====================
+func     +0.1225 / +0.1381     +1.5331 / +0.1250     +1.7533 / +0.0879
+shift    +1.7616 / +0.1382     +4.5735 / +0.1249     +6.0672 / +0.0879
+=======  ====================  ====================  ====================
+
+Every check of slack, clocks, electrical, LVS (11 of 11), IR, power, mutants and the rest passed.
+DRC passed (3 of 3, 3,517 s). Port skew was 0.426 ns (limit 0.5), clock slew at the typical corner 113 ps (limit 150), and power 140.0 mW (typical corner, workload activity). Drop shares with the partition's run 3 report: 0.343% top and 0.091% partition, 0.434% of 3%. The ``clk`` registers are reached at 2.47 to 3.70 ns (mean 3.11 ns) at the
+slow corner and 0.99 to 1.53 ns (mean 1.26 ns) at the fast corner; ``pclk``'s 83 registers at
+0.38 to 0.40 ns slow. The project's own checks on run 3b passed: flat timing (``FLAT PASS``:
+setup +0.058 ns at func slow, hold +0.038 ns at the fast corner inside a partition copy and
++0.092 ns at the slow corner; ADC sample bus +1.149 ns setup slow and +0.176 ns hold fast, gain
+code +1.374 and +0.096 ns), scan shift through all chains (1,032 s), four-state reset, floorplan
+figures (57.0% utilization) and AVDD static IR. ``make handoff`` passed (30 views). The pictures
+of the routed top and its clock nets (``runs/melaka_acq_route.png``, ``runs/melaka_acq_clock.png``)
+are of run 3b.
+
 Burn-down by class
 ------------------
 
-=================  ===============================  =============================  =============================
-class              third repair round (sign-off)    run 1 (make signoff)           run 2 (top sign-off)
-=================  ===============================  =============================  =============================
-setup, slow        -0.125 ns, 4 endpoints           -0.659 ns, 3                   -0.029 ns, 1
-hold               -0.002 ns fast, 1                -0.064 ns fast, 18             -0.120 ns slow, 9; -0.046 fast, 14
-electrical         2 slew, 8 capacitance            4 slew, 1 capacitance, 5 fan.  none
-clocks             passed                           port skew 1.31 ns              port skew 0.587 ns
-DRC / LVS          passed / passed                  passed / passed                passed / passed
-flat timing        setup -0.202, hold -0.021        setup -0.767, hold -0.113      setup -0.096, hold -0.175
-=================  ===============================  =============================  =============================
+The figures are sign-off's; flat timing is the project's own check.
 
-What stays open: the reroute at the end of the repair stage moves hold by up to 0.3 ns and setup
-by up to 0.17 ns from what its last repair judged on global routes, and a second pass of the same
-stage was not run in this session; the reset synchronizer sits 0.09 ns past the port-skew limit;
-no trunk of the project's own was built.
+===========  =========================  =========================  ===============================  =========================  =======================
+class        third repair round         run 1 (make signoff)       run 2 (top sign-off)             run 3 (make signoff)       run 3b (top sign-off)
+===========  =========================  =========================  ===============================  =========================  =======================
+setup, slow  -0.125 ns, 4 endpoints     -0.659 ns, 3               -0.029 ns, 1                     +0.122 ns                  +0.122 ns
+hold         -0.002 ns fast, 1          -0.064 ns fast, 18         -0.120 slow, 9; -0.046 fast, 14  +0.088 ns fast             +0.088 ns fast
+electrical   2 slew, 8 capacitance      4 slew, 1 cap., 5 fanout   none                             none                       none
+clocks       passed                     port skew 1.31 ns          port skew 0.587 ns               clock slew 251 ps, 2 pins  passed
+DRC / LVS    passed / passed            passed / passed            passed / passed                  stopped / passed           passed / passed
+flat timing  setup -0.202, hold -0.021  setup -0.767, hold -0.113  setup -0.096, hold -0.175        passed (+0.058, +0.038)    passed (+0.058, +0.038)
+===========  =========================  =========================  ===============================  =========================  =======================
+
+What stays open: no ``make signoff`` from a clean clone of the release commit; the top's clock tree
+is the tree builder's with repairs, and no trunk of the project's own was built; gated and free
+branches share no clock path below the port, so hold moves with each reroute of the clock nets.

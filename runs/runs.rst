@@ -34,4 +34,7 @@ run 1, repeaters                 top        groute     -0.472    -1.96     +0.00
 run 1, make signoff              top        sign-off   -0.659    -0.70     -0.064     0         0    57.3% utilization   closure.rst
 run 2, buffers moved             top        routed     +0.263    0         -0.104     0              own extraction      closure.rst
 run 2, top sign-off              top        sign-off   -0.029    -0.03     -0.046     0         0    57.0% utilization   closure.rst
+run 3, last repair round         top        routed     +0.122    0         +0.088     0              own extraction      closure.rst
+run 3, make signoff              top        sign-off   +0.122    0         +0.088     0              stopped in DRC      closure.rst
+run 3b, clock slew               top        sign-off   +0.122    0         +0.088     0         0    57.0% utilization   closure.rst
 ===============================  =========  =========  ========  ========  =========  ========  ===  ==================  ====================

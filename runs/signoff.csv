@@ -15,16 +15,16 @@ corr_tile,timed_endpoints,15112
 corr_tile,wire_length_um,1.02825e+06
 melaka_acq,bench_correlators,40
 melaka_acq,bench_job_cycles,87750
-melaka_acq,cell_area_um2,689550
+melaka_acq,cell_area_um2,689105
 melaka_acq,core_area_um2,7.40662e+06
 melaka_acq,die_area_um2,7.40662e+06
 melaka_acq,excepted_endpoints,648
 melaka_acq,exceptions,15
-melaka_acq,hold_slack_ns,-0.119758
+melaka_acq,hold_slack_ns,0.08786
 melaka_acq,max_delays_ns,8.5
 melaka_acq,period_ns,8.547
-melaka_acq,power_mw,140.223
-melaka_acq,setup_slack_ns,-0.029446
+melaka_acq,power_mw,140.034
+melaka_acq,setup_slack_ns,0.122459
 melaka_acq,synth_cells,24990
 melaka_acq,timed_endpoints,31638
-melaka_acq,wire_length_um,2.89075e+06
+melaka_acq,wire_length_um,2.85934e+06

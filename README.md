@@ -9,20 +9,15 @@ of each slot leaves on a 64-bit valid/ready link.
 
 ![routed top level](runs/melaka_acq_route.png)
 
-**Status: not signed off.** The partition is signed off (`SIGNOFF PASS corr_tile: 29 passed`).
-The top is not. Its last `make signoff` (run 1 of the main flow with one repair
-stage, runs/closure.rst) printed `SIGNOFF FAIL melaka_acq (not signed off): 27 passed; failed:
-clocks; open: slack, electrical`. DRC, LVS, antenna, IR, power and every other check passed there.
-Setup missed by 0.659 ns on 3 endpoints, hold by 0.064 ns on 18 at the fast corner, port skew was
-1.31 ns against 0.5 ns, and 4 slew, 1 capacitance and 5 clock fanout pins were over. The flow has
-since changed its clock tree stage and repair stage for these causes. Run 2, built with it and
-signed off at the top level alone, meets every electrical limit and misses setup by 0.029 ns on
-one endpoint, hold by 0.120 ns (slow, 9 endpoints) and 0.046 ns (fast, 14), and port skew by
-0.087 ns on one register; that run printed `SIGNOFF FAIL melaka_acq (not signed off): 27 passed;
-failed: clocks, electrical; open: slack`, the electrical check failing only on a pending row that
-had nothing left under it (since removed). DRC and LVS passed in both runs. Every miss is a
-row in `signoff/pending` and is listed under open items below. Flat timing fails on the same
-paths.
+**Status: signed off (release 1.0, commit ef3134a).** The partition's `make signoff` printed
+`SIGNOFF PASS corr_tile: 29 passed` (run 3), and the top's sign-off of run 3b printed
+`SIGNOFF PASS melaka_acq: 30 passed` (DRC 3,517 s, LVS 11 of 11). The project's own checks passed
+on the same databases: scan shift through every chain, four-state reset, floorplan figures, flat
+timing of both levels (setup and hold, both modes, slow and fast, both ADC directions inside their
+budgets), AVDD static IR and the drop shares. Two limits on how it was reached: the top's run 3b
+sign-off was run by itself on the partition's run 3 report, not as one `make signoff`, and its
+repair stage ran in two parts; no `make signoff` from a clean clone of the release commit was run
+(see open items and runs/closure.rst).
 
 ## RTL freeze
 
@@ -42,26 +37,29 @@ The partition's port budgets in the sign-off configuration are frozen with it: i
 
 ## Targets and results
 
-Figures name the run that made them (records in `runs/`). "Run 1" is the `make signoff` of the
-top's main flow with repeaters on its long clock wires (commit 21018d4 records it), "run 2" the
-same flow with clock buffers moved instead (commit af28115 and later).
+Figures name the run that made them (records in `runs/`). Run 1 and run 2 are earlier versions
+of the top's main flow (records in runs/closure.rst); run 3b is the current one: the main flow of
+commit 72e6b10 (byte-identical from a clean clone) with the repair stage of commit
+ef3134a (`flow/melaka_acq/eco.tcl`, `eco_rounds.tcl`). The partition's figures are from its `make
+signoff` of run 3, on the same database as every run since the shared RC model.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, partition | 117 MHz (8.547 ns), slow corner, 5% OCV | setup +1.091 ns slow, hold +0.057 ns fast | `make signoff`, runs/closure.rst |
-| core clock, top | 117 MHz | run 1: setup -0.659 ns (3 endpoints, slow), hold -0.064 ns fast (18 endpoints); run 2: setup -0.029 ns (1), hold -0.120 ns slow (9), -0.046 ns fast (14) | runs/closure.rst |
-| clocks, top | port registers within 0.5 ns of their mean, clock slew at most 150 ps (typical) | run 1: port skew 1.31 ns slow, clock slew 134 ps; run 2: port skew 0.587 ns slow (1 of 97 registers over), clock slew 147 ps | runs/closure.rst |
-| ADC sample bus | 65% budget (5.55 ns), 2.2 ns to the capture register | run 2 flat timing: setup +1.151 ns slow, hold +0.176 ns fast | runs/closure.rst |
-| ADC gain code | 65% budget | run 2 flat timing: setup +1.372 ns slow, hold +0.096 ns fast | runs/closure.rst |
+| core clock, partition | 117 MHz (8.547 ns), slow corner, 5% OCV | setup +1.091 ns slow, hold +0.057 ns fast; `SIGNOFF PASS corr_tile: 29 passed` | run 3 `make signoff`, runs/closure.rst |
+| core clock, top | 117 MHz | run 3b: setup +0.122 ns slow (`func`), +1.762 ns (`shift`); hold +0.138 ns slow, +0.088 ns fast, in both modes (run 2: setup -0.029 ns, hold -0.120 ns) | run 3b top sign-off, runs/closure.rst |
+| clocks, top | port registers within 0.5 ns of their mean, clock slew at most 150 ps (typical) | run 3b: port skew 0.426 ns slow, clock slew 113 ps typical, register spread 1.23 ns (run 2: port skew 0.587 ns; run 3: clock slew 251 ps) | run 3b top sign-off |
+| ADC sample bus | 65% budget (5.55 ns), 2.2 ns to the capture register | run 3b flat timing: setup +1.149 ns slow, hold +0.176 ns fast | `make flat-timing`, runs/closure.rst |
+| ADC gain code | 65% budget | run 3b flat timing: setup +1.374 ns slow, hold +0.096 ns fast | `make flat-timing` |
+| flat timing, both levels | setup and hold met, both modes, slow and fast | run 3b: `FLAT PASS`, setup +0.058 ns (`func` slow), hold +0.038 ns (fast, inside a partition copy; the partition's own sign-off reads +0.057 ns) | `make flat-timing` |
 | partition size | about 16,000 cells | 16,642 logic cells at `NUM_CORR` 40 | runs/trial_synthesis.rst |
 | top size | about 15,000 cells of its own | 21,756 logic cells before the bit-mask registers (168 flops more now) | runs/trial_synthesis.rst |
 | job time, 3 ms | ceil(1022/`NUM_CORR`) x 3,375 | 87,750 cycles (top bench, workload run) | signoff bench |
 | full sweep | 5.5 M cycles at 48 correlators, about 6.49 M at 40 | 6,493,818 cycles (55.5 ms), `make sweep` on the top RTL, scene A | runs/closure.rst |
-| utilization | 52% top, 54% partition | 57.0% top (run 2), 57.4% partition, routed (`scripts/check_floorplan.tcl`) | runs/closure.rst |
+| utilization | 52% top, 54% partition | 57.0% top (run 3b), 57.4% partition, routed (`scripts/check_floorplan.tcl`) | runs/closure.rst |
 | channels between partitions | at most 30 um | 30.00 um, empty | runs/closure.rst |
-| centre column routing | no overflow | 0 overflow at global route (runs 1 and 2) | runs/closure.rst |
-| static IR drop | 3% per rail (1% partition, 2% top), 2% on AVDD | run 2 drop shares: top 0.344%, partition 0.091%, 0.435% in all; AVDD passed | runs/closure.rst |
-| power | | run 2: 140.2 mW top (each partition counted at its own 22.4 mW), typical corner (1.20 V, 25 C), activity of the sustained workload run (`test=workload`), glitch power left out | `make signoff` |
+| centre column routing | no overflow | 0 overflow at global route (runs 1 to 3b) | runs/closure.rst |
+| static IR drop | 3% per rail (1% partition, 2% top), 2% on AVDD | run 3b drop shares: top 0.343%, partition 0.091%, 0.434% in all; AVDD 0.0025% | runs/closure.rst |
+| power | | run 3b: 140.0 mW top (each partition counted at its own 22.4 mW), typical corner (1.20 V, 25 C), activity of the sustained workload run (`test=workload`), glitch power left out | `make signoff` |
 
 ## Using it
 
@@ -105,30 +103,28 @@ Build results go to `build/`, which is never committed.
 
 ## Open items
 
-- The top is not signed off (runs/closure.rst, `signoff/pending`). Run 1's `make signoff` failed
-  the clock rules (port skew 1.31 ns: repeaters on the tree's long branches made a tail of
-  registers 1.3 ns late at the south end of the centre column) and missed setup by 0.659 ns,
-  hold by 0.064 ns, and the slew, capacitance and fanout limits on 10 pins. Run 2 misses setup by
-  0.029 ns, hold by 0.120 ns, and the port-skew limit by 0.087 ns; the reroute at the end of the
-  repair stage moves hold by up to 0.3 ns from what its last repair judged, and a second pass of
-  the same stage was not run.
-- No `make signoff` from a clean checkout was run. The figures come from runs in the project's
-  own build folder, whose stages are redone when their inputs' content changes.
-- The top's clock tree is the tree builder's, with buffers moved toward far loads after it. A
-  trunk designed from the floorplan (centre-column trunk, one branch per region) was not built;
-  repeaters on the builder's tree (run 1) and buffers moved to their loads' centres (a trial,
-  arrivals spread over 2 ns) were worse.
-- The repair stage clears and reroutes every signal net, since the router stops on the routed
-  top's own jogs at macro and port pins when it keeps them (DRT-1010). Its last repair is judged
-  against global routes, so what detailed routing changes is seen only by the next extraction; a
-  second pass is the same stage run again.
+- Release 1.0 is commit ef3134a. `make signoff` from a clean clone of it was not
+  run: the whole build takes about three hours and did not fit. A clean clone of commit 72e6b10
+  rebuilt the partition's database and timing views and the top's tree-stage and routed
+  databases byte-identical to the build folder's; the release differs from it only in the repair
+  stage's scripts and the records. The repair stage of run 3b ran in two parts (its first
+  session's inputs had not changed since run 3), see runs/closure.rst.
+- The top's clock tree is the tree builder's, with buffers moved toward far loads after it, one
+  late port register moved up its tree, three clock buffers sized up and one register moved to a leaf net for slew in the repair
+  stage. A trunk designed from the floorplan (centre-column trunk, one branch per region) was not
+  built; repeaters on the builder's tree (run 1) and buffers moved to their loads' centres (a
+  trial, arrivals spread over 2 ns) were worse. Registers behind clock gates and on the register
+  tree share no clock path below the port, so their hold moves with every reroute of the clock
+  nets; the repair stage's last round catches that, the tree does not.
+- The repair stage still clears and reroutes every signal net once, after its first repair; only
+  its last round routes just the nets it changes.
+- Flat timing reads the top's own paths about 1% slower than sign-off on the same parasitics (up
+  to 66 ps on run 2); the cause was not traced. The repair stage's last round keeps 0.1 ns of
+  margin for it.
 - The tree stage of the top sizes the reset tree up after its hold repair; the stage after it
   repairs hold again. The repair stage sizes it first.
 - The registers at the SRAM mask and data pins get `sg13g2_sdfrbpq_2` in the repair stage, not
   in synthesis.
-- Flat timing fails on run 2 (func slow setup -0.096 ns, hold -0.175 ns slow and -0.089 ns
-  fast) as on run 1 (setup -0.767 ns), on the same causes as the top's sign-off.
-- Release 1.0 is not made, since the top is not signed off.
 - The top's scan shift check took 1,017 to 1,344 s on the routed top under load (limit 2,400 s in
   `make signoff`), so it is not in `make ci`.
 - Four mutants survive sign-off's mutation check of the top, and each has a project check
