@@ -1,4 +1,3 @@
-# Holds a placed or routed database and its flow settings to the floorplan and scan targets.
 # usage: openroad -exit -no_init scripts/check_floorplan.tcl, with env LEVEL (melaka_acq or corr_tile)
 # and ODB (the placed or final database); prints FLOORPLAN PASS or FLOORPLAN FAIL and exits 1 on a fault.
 

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Runs the landing checks in parallel groups and prints one line per check and a closing count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

@@ -1,5 +1,4 @@
-# Flat timing of melaka_acq in one mode and corner: the top's netlist with the partition's own
-# gate-level netlist in each of u_tile0..u_tile3, each level with its own parasitics.
+# one mode and corner; each level with its own parasitics
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set top_source $::env(FLAT_TOP_SOURCE)

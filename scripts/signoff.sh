@@ -1,6 +1,4 @@
 #!/usr/bin/env bash
-# Builds every level to GDS, signs each off and runs the project's own checks
-# on the final databases. Prints one line per step and a closing count.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 

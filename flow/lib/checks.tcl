@@ -1,5 +1,3 @@
-# Each check prints what it finds and returns the number of faults.
-
 # Any warning while the SDC is read (a name that matches nothing, an option
 # that is ignored) counts as a fault.
 proc check_sdc_reads_clean {sdc} {

@@ -1,7 +1,4 @@
-# Ports that the flow connects after its own port buffering (scan) get a
-# buffer of their own between the pin and the logic. The port keeps its net;
-# an input's loads move to the buffer's output, and an output is taken off
-# the logic's net and driven by the buffer.
+# for ports connected after the flow's own port buffering (scan)
 proc buffer_port {name master_name} {
   set block [ord::get_db_block]
   set bterm [$block findBTerm $name]

@@ -1,5 +1,3 @@
-# Puts a diode cell on the net of each input port, in the row nearest the
-# pin; detailed placement then moves it to a free site.
 proc place_port_diodes {master_name pin_name} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -13,6 +11,7 @@ proc place_port_diodes {master_name pin_name} {
     set inst [odb::dbInst_create $block $master port_diode_$name]
     [$inst findITerm $pin_name] connect $net
 
+    # in the row nearest the pin; detailed placement moves it to a free site
     set box [$bterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]

@@ -1,9 +1,6 @@
-# Parasitics as sign-off extracts them: the kit's extraction rules, each cut
-# layer's resistance from the technology LEF, and each corner's capacitance
-# scaled from the nominal rules. Every stage of the flow estimates with the
-# same vias and scale (LAYER_PARASITICS_FILE), and the flow's own extraction
-# writes one SPEF per corner.
-
+# The platform's rules understate the vias' resistance: every stage takes
+# the cut layers' resistance from the technology LEF and sign-off's scale of
+# each corner's capacitance.
 set ::rc_scale {slow 1.12 typ 1.0 fast 0.88}
 
 proc ::cut_resistance_from_lef {} {

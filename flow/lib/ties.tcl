@@ -1,4 +1,3 @@
-# Gives each group of at most max_fanout constant loads a tie cell of its own.
 # The flow's own repair gives every load its own tie cell, which here would be
 # one for each flop without a reset. Loads are grouped in name order, which
 # keeps the groups inside one unit; ties that drive ports are kept as they are.
