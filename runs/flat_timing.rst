@@ -88,3 +88,40 @@ gain code +1.272 to +1.332 ns and +0.306 to +0.323 ns. On ``eco2`` the sample bu
 third round moved 11 clock buffers, ``clkbuf_1_0_0_clk`` near the root of ``clk`` among them; which move
 shifted these paths was not traced. Partition hold inside the
 flat design stays +0.052 ns against +0.070 ns from its own sign-off.
+
+Flat timing against sign-off: the cell library revision
+-------------------------------------------------------
+
+Flat timing of run 3b read the worst ``func`` setup path at the slow corner
+(``u_sample_buffer/u_capture_ctrl/write_index[1]`` to ``u_port0/sram_enable[14]``) at +0.058 ns;
+sign-off's report has the same path at +0.1225 ns. Six own sessions on the run 3b top (the
+partition as its slow timing view, ``constraints/melaka_acq_func.sdc``, sign-off's slow SPEF of
+run 3b unless named) separated the causes:
+
+=================================================================  =================
+session                                                            slack (ns)
+=================================================================  =================
+``sta``, kit's cell Liberty, SPEF read before the SDC              +0.0580
+``sta``, kit's cell Liberty, SPEF read after the SDC               +0.0580
+``sta``, kit's cell Liberty, flat timing's own extraction          +0.0580
+``sta``, kit's cell Liberty, netlist without the antenna cells     +0.0580
+``openroad`` on the routed database, kit's cell Liberty            +0.0580
+``sta``, flow platform's cell and SRAM Liberty                     +0.1225
+=================================================================  =================
+
+The cause is the Liberty revision. Flat timing reads the cell library from the kit
+(``libs.ref/sg13g2_stdcell``, revision 0.1.4 of 4 Nov 2025); the flow reads the flow platform's
+copy (revision 0.1.3 of 13 Jun 2025), and with that copy the own session gives sign-off's slack
+to the last digit. The kit's revision gives input pins a capacitance range (``sg13g2_buf_1``'s
+``A``: 1.96 to 2.29 fF, against 2.15 to 2.15 fF); with it the path's nets read 0.6 to 2.6 fF
+more load, which fits setup analysis taking the range's upper end, and the path is 64 ps longer, most of it in slow-slewing ``sg13g2_buf_1`` and ``sg13g2_nor4_1`` stages. Flat
+hold reads lower too: +0.038 ns inside a partition copy at the fast corner, where the
+partition's own sign-off reads +0.057 ns (not compared path by path). The extraction, the order of
+SPEF and SDC and the antenna cells change nothing here. Which file sign-off reads was not looked
+up; the equal slack is the evidence. Flat timing stays on the kit's revision, so that the design
+is shown to meet setup and hold with both: +0.058 ns setup and +0.038 ns hold there, +0.1225 ns
+and +0.0879 ns in sign-off.
+
+The sessions ran by hand (OpenSTA 3.1.0 and OpenROAD 26Q2); each read the libraries of one
+corner, the netlist, ``set ::clock_tree_built 1``, the SDC with ``set_propagated_clock
+[all_clocks]`` and the SPEF (in the order the table names, else SDC first), and reported ``report_checks -to`` the endpoint's D pin.

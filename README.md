@@ -118,9 +118,11 @@ Build results go to `build/`, which is never committed.
   nets; the repair stage's last round catches that, the tree does not.
 - The repair stage still clears and reroutes every signal net once, after its first repair; only
   its last round routes just the nets it changes.
-- Flat timing reads the top's own paths about 1% slower than sign-off on the same parasitics (up
-  to 66 ps on run 2); the cause was not traced. The repair stage's last round keeps 0.1 ns of
-  margin for it.
+- Flat timing reads the kit's cell library (revision 0.1.4); the flow, and by the equal slack
+  sign-off too, read the flow platform's copy (revision 0.1.3). On run 3b's top the worst setup
+  path reads +0.058 ns with the first and +0.1225 ns with the second, on the same SPEF (records in
+  runs/flat_timing.rst). The design meets setup and hold with both; the repair stage's last round
+  keeps 0.1 ns of margin.
 - The tree stage of the top sizes the reset tree up after its hold repair; the stage after it
   repairs hold again. The repair stage sizes it first.
 - The registers at the SRAM mask and data pins get `sg13g2_sdfrbpq_2` in the repair stage, not
