@@ -250,8 +250,8 @@ STA must supply or replace by the mean clock arrival at the port registers.
 Open items
 ----------
 
-* Both levels are signed off (release 1.0). No ``make signoff`` from a clean clone of the release
-  commit was run; the views delivered are those of the release databases.
+* Both levels are signed off (release 1.0, ``make signoff`` from a clean clone of commit 6504eec).
+  The views delivered are those of the release databases.
 * The ADC's minimum clock-to-out, hold time, corner figures, analog input pins and layout are
   open with the analog team. Until then hold on the sample bus and ``GAIN`` is checked against
   assumed figures.
@@ -264,9 +264,10 @@ Open items
 Release figures
 ---------------
 
-Release 1.0 is commit ef3134a, run 3b of the run records (its repair stage ran in two parts, and
-no ``make signoff`` from a clean clone of it was run). Timing figures are sign-off's, flat timing
-and the ADC paths the project's own check.
+Release 1.0 is commit 6504eec. Its ``make signoff`` from a clean clone printed SIGNOFF PASS at
+both levels and rebuilt run 3b's final databases byte for byte, so the figures below (run 3b) are
+the release run's as well. Timing figures are sign-off's, flat timing and the ADC paths the
+project's own check.
 
 =========================================  ===========  ===================  ======
 figure                                     corner       value                run

@@ -335,6 +335,47 @@ DRC / LVS    passed / passed            passed / passed            passed / pass
 flat timing  setup -0.202, hold -0.021  setup -0.767, hold -0.113  setup -0.096, hold -0.175        passed (+0.058, +0.038)    passed (+0.058, +0.038)
 ===========  =========================  =========================  ===============================  =========================  =======================
 
-What stays open: no ``make signoff`` from a clean clone of the release commit; the top's clock tree
+What stays open: the top's clock tree
 is the tree builder's with repairs, and no trunk of the project's own was built; gated and free
 branches share no clock path below the port, so hold moves with each reroute of the clock nets.
+
+Release 1.0: ``make signoff`` from a clean clone
+------------------------------------------------
+
+Release 1.0 is commit 6504eec: commit ef3134a with the opening comments of nine scripts cut (comment
+lines only). ``make signoff`` ran in a fresh clone of it, with an empty build folder and an empty
+``HOME`` (``SIGNOFF_JOBS=10 SIGNOFF_TILE_JOBS=8``), and printed::
+
+    PASS build-corr_tile (1086 s)
+    PASS build-melaka_acq (6399 s)
+    PASS avdd-ir (2 s)
+    PASS xprop-corr_tile (5 s)
+    PASS floorplan (17 s)
+    PASS xprop-melaka_acq (23 s)
+    PASS scan-corr_tile (68 s)
+    PASS flat-timing (287 s)
+    PASS scan-melaka_acq (843 s)
+    PASS signoff-corr_tile (941 s)
+    PASS signoff-melaka_acq (3311 s)
+    PASS drop-shares (1 s)
+    12 passed, 0 failed
+
+    SIGNOFF PASS corr_tile: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS melaka_acq: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The clone had no locked limits beside it, so the lock check had nothing to compare; ``signoff
+lock`` run in the same clone with the lock beside it printed ``LOCK PASS`` (0 of 2 locked files
+missing or changed). The partition's ``6_final.odb``, timing views and abstract and the top's
+``3_place.odb``, ``4_cts.odb``, ``5_route.odb``, ``6_final.odb`` and its repair stage's
+``6_1_fill.odb``, ``6_final.odb`` and netlist came out byte-identical to run 3 and run 3b's. Both
+levels' GDS files hold the same records apart from their date fields (a record-by-record
+comparison). The top's ``5_1_grt.odb`` is 220 bytes longer than run 3's, with the same wire
+length (3,484,994 um) and via count (292,754); the routed database after it is identical. So the repair stage, run whole here, gives the database that run
+3b's two-part run gave, and every figure is run 3b's: top setup +0.1225 / +1.5331 / +1.7533 ns and
+hold +0.1381 / +0.1250 / +0.0879 ns (``func``, slow / typical / fast), ``shift`` setup +1.7616 ns
+slow and hold +0.0879 ns fast; partition setup +1.0913 ns slow and hold +0.0571 ns fast. Port skew
+0.426 ns, clock slew 113 ps at the typical corner, DRC 3 of 3 (3,306 s), LVS 11 of 11, power
+140.0 mW at the top and 22.4 mW a partition, drop shares 0.3434% + 0.0909% = 0.4343% of 3%.
+``runs/signoff.csv``, as the run's ``--record`` wrote it, is unchanged. Flat timing: setup
++0.058 ns (``func`` slow), hold +0.038 ns (fast, inside a partition copy). ``make handoff`` in the
+same clone passed (30 views).

@@ -37,4 +37,6 @@ run 2, top sign-off              top        sign-off   -0.029    -0.03     -0.04
 run 3, last repair round         top        routed     +0.122    0         +0.088     0              own extraction      closure.rst
 run 3, make signoff              top        sign-off   +0.122    0         +0.088     0              stopped in DRC      closure.rst
 run 3b, clock slew               top        sign-off   +0.122    0         +0.088     0         0    57.0% utilization   closure.rst
+release 1.0, clean clone         corr_tile  sign-off   +1.091    0         +0.057     0         0    57.4% utilization   closure.rst
+release 1.0, clean clone         top        sign-off   +0.122    0         +0.088     0         0    57.0% utilization   closure.rst
 ===============================  =========  =========  ========  ========  =========  ========  ===  ==================  ====================

@@ -9,15 +9,15 @@ of each slot leaves on a 64-bit valid/ready link.
 
 ![routed top level](runs/melaka_acq_route.png)
 
-**Status: signed off (release 1.0, commit ef3134a).** The partition's `make signoff` printed
-`SIGNOFF PASS corr_tile: 29 passed` (run 3), and the top's sign-off of run 3b printed
-`SIGNOFF PASS melaka_acq: 30 passed` (DRC 3,517 s, LVS 11 of 11). The project's own checks passed
-on the same databases: scan shift through every chain, four-state reset, floorplan figures, flat
-timing of both levels (setup and hold, both modes, slow and fast, both ADC directions inside their
-budgets), AVDD static IR and the drop shares. Two limits on how it was reached: the top's run 3b
-sign-off was run by itself on the partition's run 3 report, not as one `make signoff`, and its
-repair stage ran in two parts; no `make signoff` from a clean clone of the release commit was run
-(see open items and runs/closure.rst).
+**Status: signed off, release 1.0 (commit 6504eec).** `make signoff` from a clean clone of the
+release commit built both levels from the committed files and printed `SIGNOFF PASS corr_tile: 28
+passed` and `SIGNOFF PASS melaka_acq: 29 passed` (DRC 3,306 s, LVS 11 of 11), with the project's
+own checks passing on the same databases: scan shift through every chain, four-state reset,
+floorplan figures, flat timing of both levels (setup and hold, both modes, slow and fast, both ADC
+directions inside their budgets), AVDD static IR and the drop shares (12 of 12 steps; record in
+runs/closure.rst). The clone had no locked limits beside it, so sign-off's lock check was not
+applicable there; `signoff lock` passes on the same files. `make handoff` passed in the same clone
+(30 views).
 
 ## RTL freeze
 
@@ -38,10 +38,10 @@ The partition's port budgets in the sign-off configuration are frozen with it: i
 ## Targets and results
 
 Figures name the run that made them (records in `runs/`). Run 1 and run 2 are earlier versions
-of the top's main flow (records in runs/closure.rst); run 3b is the current one: the main flow of
-commit 72e6b10 (byte-identical from a clean clone) with the repair stage of commit
-ef3134a (`flow/melaka_acq/eco.tcl`, `eco_rounds.tcl`). The partition's figures are from its `make
-signoff` of run 3, on the same database as every run since the shared RC model.
+of the top's main flow (records in runs/closure.rst); run 3b is the current one. The partition's figures are
+from its `make signoff` of run 3, on the same database as every run since the shared RC model.
+The release run (`make signoff` from a clean clone of commit 6504eec) rebuilt both levels' final
+databases byte for byte and read the same figures at both levels.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -103,19 +103,15 @@ Build results go to `build/`, which is never committed.
 
 ## Open items
 
-- Release 1.0 is commit ef3134a. `make signoff` from a clean clone of it was not
-  run: the whole build takes about three hours and did not fit. A clean clone of commit 72e6b10
-  rebuilt the partition's database and timing views and the top's tree-stage and routed
-  databases byte-identical to the build folder's; the release differs from it only in the repair
-  stage's scripts and the records. The repair stage of run 3b ran in two parts (its first
-  session's inputs had not changed since run 3), see runs/closure.rst.
 - The top's clock tree is the tree builder's, with buffers moved toward far loads after it, one
   late port register moved up its tree, three clock buffers sized up and one register moved to a leaf net for slew in the repair
   stage. A trunk designed from the floorplan (centre-column trunk, one branch per region) was not
   built; repeaters on the builder's tree (run 1) and buffers moved to their loads' centres (a
   trial, arrivals spread over 2 ns) were worse. Registers behind clock gates and on the register
   tree share no clock path below the port, so their hold moves with every reroute of the clock
-  nets; the repair stage's last round catches that, the tree does not.
+  nets; the repair stage's last round catches that, the tree does not. Clock slew meets sign-off's
+  150 ps at the typical corner (113 ps); at the slow corner the repair stage holds clock pins to
+  0.19 ns, not to 150 ps.
 - The repair stage still clears and reroutes every signal net once, after its first repair; only
   its last round routes just the nets it changes.
 - Flat timing reads the kit's cell library (revision 0.1.4); the flow, and by the equal slack
