@@ -62,9 +62,11 @@ C1        high      The SRAM clock pins' extra hold uncertainty replaced the    
 C2        high      Rows that held fixed capture, gain and lockup cells were    Rows are cut before the fixed cells are placed, and the     ``flow/lib/check_rows.tcl`` in the
                     not cut around the macros, so their rails crossed three     tapcell step fails on any row across a halo.                floorplan; signoff drc and lvs
                     macros and cells abutted a sample buffer.
-C3        medium    The tree builder put some buffers at a macro's edge, up to  Clock wires over 300 um get repeaters along free rows at    tree stage log (longest clock wire);
-                    1.5 mm from their loads, with leaf slews up to 0.6 ns and   the tree stage.                                             signoff clocks
-                    a port register 0.6 ns late.
+C3        medium    The tree builder put some buffers at a macro's edge, up to  At the tree stage a clock buffer more than 300 um from its  tree stage log (longest clock wire);
+                    1.5 mm from their loads, with leaf slews up to 0.6 ns and   loads' centre moves halfway toward it (repeaters there      signoff clocks (release 1.0: port skew
+                    a port register 0.6 ns late.                                left a late tail). The repair stage moves late port         0.426 ns, clock slew 113 ps)
+                                                                                registers up their tree and sizes up drivers of clock
+                                                                                pins over 0.19 ns of slew at the slow corner.
 C4        high      The bit mask was decoded after the index register, so a     Nibble enables and four copies of the nibble are            top bench runs, mutants (mask mutant caught
                     decode gate drove the SRAM's mask pins at 2.8 ns of slew    registered at the pins, no flop driving more than 4 pins.   by ``test=regs``); signoff slack and
                     and missed setup.                                                                                                       electrical
