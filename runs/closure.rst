@@ -379,3 +379,13 @@ slow and hold +0.0879 ns fast; partition setup +1.0913 ns slow and hold +0.0571 
 ``runs/signoff.csv``, as the run's ``--record`` wrote it, is unchanged. Flat timing: setup
 +0.058 ns (``func`` slow), hold +0.038 ns (fast, inside a partition copy). ``make handoff`` in the
 same clone passed (30 views).
+
+Clock pin slew beyond sign-off's rule, in an own session on the release database (the flow
+platform's Liberty of each corner, ``constraints/melaka_acq_func.sdc``, the release run's SPEF,
+``slew_max`` of every ``CLK`` pin): of 5,954 clock pins, the worst at the typical corner is
+134 ps, on the read clock gates of sample buffers 0 and 1; sign-off's 113 ps equals the worst
+register pin here (``u_result_queue/res_valid``). At the slow corner 10 pins exceed 120 ps and 6
+exceed 150 ps: the two read gates at 204 ps, and ``u_peak_select/push_data[36]``,
+``u_result_queue/read_select[7]``, ``u_sample_buffer/u_port6/sram_enable[15]`` and ``res_valid``
+at 162 to 175 ps. The two gates exceed 190 ps, since the repair stage's slew rule covers register
+pins only.

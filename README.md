@@ -110,8 +110,10 @@ Build results go to `build/`, which is never committed.
   trial, arrivals spread over 2 ns) were worse. Registers behind clock gates and on the register
   tree share no clock path below the port, so their hold moves with every reroute of the clock
   nets; the repair stage's last round catches that, the tree does not. Clock slew meets sign-off's
-  150 ps at the typical corner (113 ps); at the slow corner the repair stage holds clock pins to
-  0.19 ns, not to 150 ps.
+  150 ps at the typical corner (113 ps on register pins). At the slow corner, with the release
+  run's SPEF, 6 of 5,954 clock pins exceed 150 ps: two read clock gates at 204 ps and four
+  registers at 162 to 175 ps (the repair stage holds register clock pins to 0.19 ns and does not
+  look at clock gates); see runs/closure.rst.
 - The repair stage still clears and reroutes every signal net once, after its first repair; only
   its last round routes just the nets it changes.
 - Flat timing reads the kit's cell library (revision 0.1.4); the flow, and by the equal slack
