@@ -44,7 +44,7 @@ set_output_delay {*}$apb_edge -min 0.0 [get_ports {apb_prdata[*] apb_pready apb_
 
 # adc macro
 # u_adc is timed through its Liberty arcs, so the sample bus and the gain code need no port delays.
-# SMP pin to capture register: 8.547 - 5.55 x 1.05 - 0.25 - setup leaves about 2.2 ns at the slow corner.
+# SMP pin to capture register: 8.547 - 5.55 x 1.10 - 0.25 - setup leaves about 1.9 ns at the slow corner.
 # gain register to GAIN pin: 8.547 - 5.55 - 0.25 - clock-to-out leaves about 2.3 ns.
 
 # clock domain crossings

@@ -95,9 +95,9 @@ T4        high      A partition's clk pin carried 0.115 pF of wire to its       
                     tree's root, so two pins on one 800 um arm break the slew   buf_16 once its tree is built; the pin carries 0.04 pF and
                     limit, and the partition's own buf_4 budget driver read     one feed serves two pins.
                     0.21 ns at the slow corner.
-T5        high      The partitions' registers come about 0.7 ns after the       Kept: an earlier pin needs a fourth spine load or a two-    sign-off hold, both modes; flat timing (run
-                    top's mean, so top registers that feed a partition's        pin arm, both over the slew limit. Hold is repaired at the  4)
-                    inputs need hold delay (about 440 paths).                   top; the figure is stated in the specification.
+T5        high      The partitions' registers come about 0.7 ns after the       Kept: an earlier pin needs a fourth spine load or a two-    sign-off hold, both modes (run 5: hold
+                    top's mean, so top registers that feed a partition's        pin arm, both over the slew limit. Hold is repaired at the  +0.089 ns fast); flat timing not run yet
+                    inputs need hold delay (about 440 paths).                   top; the figure is stated in the specification.             on the designed tree
 T6        medium    Registers on different lines share the clock only to the    Hold repair in both modes; the flow leaves scan free so     sign-off ``shift`` hold (run 4)
                     hub drivers, so scan shift hops between regions and         that shift paths are repaired too.
                     neighbours across a region border can miss hold.
@@ -106,8 +106,9 @@ T7        medium    Gated local trees are not balanced against the ungated      
                     wire.
 T8        medium    A read gate's clock net can be full when the SRAM's clock   The SRAM's buffer then joins the net one level up; the      tree stage log (run 4)
                     buffer joins it after the tree is built.                    flow stops if that is full too.
-T9        medium    The ADC's two leaves hung directly under a tap, about 0.5   One more fixed stage above the leaves.                      flat timing, ADC paths (run 4)
-                    ns ahead of the band's other registers.
+T9        medium    The ADC's two leaves hung directly under a tap, about 0.5   One more fixed stage above the leaves.                      sign-off slack, ADC paths through the
+                    ns ahead of the band's other registers.                                                                                 macro's Liberty arcs (run 5); flat timing
+                                                                                                                                            not run yet on the designed tree
 T10       medium    The removal margin left out the flop's removal time, and    Sign-off times recovery and removal at every corner; the    sign-off slack (run 4); ``make clock-
                     no repair may touch the reset trees.                        measured margin is in the specification.                    report``
 T11       low       The timing budget row on crossings and resets read as if    The row covers only the pins' asynchronous assertion into   specification

@@ -88,8 +88,8 @@ nets.
 In the delivered views (release 1.0) the top's ``clk`` tree is the tree builder's over the whole
 die, and the ``clk`` registers arrive at 2.47 to 3.70 ns at the slow corner. The checkout's flow
 builds the tree of the specification's clock tree section instead, which is not signed off yet
-(runs/clock_tree.rst): a trunk of fixed buffers planned from the floorplan, with a root beside
-the pin, a spine down the centre column to the hub, hub drivers and side feeds there, one line a
+(run record "Designed clock tree"): a trunk of fixed buffers planned from the floorplan, with a
+root beside the pin, a spine down the centre column to the hub, hub drivers and side feeds there, one line a
 region and one tap a group of at most 300 sinks, and the tree builder's local trees below the
 taps and behind each clock gate. Its partitions' tree roots stand beside their ``clk`` pins.
 ``pclk`` has its own root, feed and tap in the north-east band, and the core and APB resets are
@@ -117,9 +117,9 @@ reset          minimum low time                  what it covers
 
 The resets may be asserted and released in any order, alone or together. The core registers
 leave reset at the third ``clk`` edge after ``rst_n`` is seen high. The first APB access may
-start at the ``pclk`` edge after a reset ends, and an access while the core is in reset
-completes with ``apb_pslverr`` high. The reset pins are bounded by ``set_max_delay 8.5`` to
-the synchronizers, with hold unchecked. With ``scan_mode`` high, both pins reset their domains
+start at the ``pclk`` edge after a reset ends; accesses near a core reset complete as the
+interface description's meeting-requests table gives. The reset pins are bounded by
+``set_max_delay 8.5`` to the synchronizers, with hold unchecked. With ``scan_mode`` high, both pins reset their domains
 directly, and in ``shift`` the tester must hold both high.
 
 Scan

@@ -2,8 +2,8 @@ Melaka-ACQ interface
 ====================
 
 This document lists what is seen at the ports and registers of the top level ``melaka_acq`` and of
-the partition ``corr_tile``. Arithmetic and sequencing rules are in the specification
-(doc/spec.rst).
+the partition ``corr_tile``. Arithmetic and sequencing rules are in the Melaka-ACQ
+specification.
 
 Top-level ports
 ---------------
@@ -48,11 +48,13 @@ selection and results).
 APB
 ~~~
 
-APB3 with wait states. Every access, error completions included, takes at least 6 ``pclk`` cycles, because the request and the
-acknowledge each pass a two-flop synchronizer. Accesses to addresses that are not in the register
-map, writes to read-only registers and every access while the core is in reset complete with
-``apb_pslverr`` high, read data 0 and no effect. A write takes effect in the core before
-``apb_pready`` rises.
+APB3 with wait states. Every access, error completions included, takes at least 6 ``pclk`` cycles,
+because the request and the acknowledge each pass a two-flop synchronizer, except an access that a
+core reset ends after it was passed to the core, which completes with ``apb_pslverr`` high after
+at least 4 ``pclk`` cycles. Accesses to addresses that are not in the register map and writes to
+read-only registers complete with ``apb_pslverr`` high, read data 0 and no effect; an access near
+a core reset completes as the meeting-requests table below gives. A write takes effect in the core
+before ``apb_pready`` rises.
 
 Register map
 ------------
@@ -65,8 +67,10 @@ offset     register         access  fields (reset value)
 0x000      ``ID``           RO      31:16 0x4D41; 15:8 version (1); 7:0 ``NUM_CORR`` (40)
 0x004      ``CTRL``         RW      0 continuous (0); 1 agc_manual (0); 2 req_adapt (1)
 0x008      ``CMD``          WO      0 start (arm a capture and sweep); 1 stop (clear continuous); reads 0
-0x00C      ``STATUS``       RO      0 busy; 1 capturing; 2 sweeping; 8:4 queue entries (0 to 16);
-                                    31:20 sweep count
+0x00C      ``STATUS``       RO      0 busy; 1 capturing: from an accepted start, armed included, until
+                                    the capture's last block is stored; 2 sweeping: from the end of the
+                                    capture until done, the wait for free result queue entries
+                                    included; 8:4 queue entries (0 to 16); 31:20 sweep count
 0x010      ``IRQ_STATUS``   RW1C    0 result (level: queue not empty, writes ignored); 1 done (sticky);
                                     2 refused (sticky)
 0x014      ``IRQ_ENABLE``   RW      2:0 enables (0)
@@ -87,7 +91,9 @@ offset     register         access  fields (reset value)
 A write of 0 to ``SWEEP_CFG.nms`` or ``CAPTURE_CFG.ms`` stores 1. A ``SWEEP_CFG.last`` below
 ``first`` or above 20 is stored as written and makes ``CMD.start`` refused. ``SWEEP_CFG`` and
 ``CAPTURE_CFG`` are read at ``CMD.start``; writes during a capture or sweep take effect at the next
-start. All other fields act at once.
+start. All other fields act at once. With ``CTRL.continuous`` set, ``TIME_REF`` takes the next
+capture's count at the first millisecond boundary after done, so software reads it in the done
+interrupt before then.
 
 Meeting requests
 ----------------
@@ -95,7 +101,12 @@ Meeting requests
 ================================================  ===================================================
 case                                              outcome
 ================================================  ===================================================
-APB access while the core is in reset             completes with ``apb_pslverr`` high, read data 0
+APB access that starts near a core reset          one that starts at or after the first ``pclk`` edge
+                                                  after ``rst_n`` rises waits for the core and
+                                                  completes normally; one that starts while
+                                                  ``rst_n`` is low completes with ``apb_pslverr``
+                                                  high and read data 0, or normally if the core
+                                                  leaves reset within its first cycles
 Core reset while an APB access is in flight       completes with its data if the acknowledge was seen,
                                                   else with ``apb_pslverr`` high
 APB reset while a write is in flight              the write is done completely or not at all
@@ -105,7 +116,10 @@ Two partitions want one sample buffer             cannot happen: one partition r
                                                   (time-division, partition c mod 4 in cycle c)
 Several ``pk_valid`` in one cycle                 the lowest partition index is taken; the others
                                                   wait with ``pk_ready`` low
-``CMD.start`` during a capture or sweep           refused; ``IRQ_STATUS.refused`` is set
+``CMD.start`` during a capture or sweep           refused while a capture is armed or running and
+                                                  from the end of a capture until its sweep is done,
+                                                  the wait for queue entries included;
+                                                  ``IRQ_STATUS.refused`` is set
 ``CMD.start`` and ``CMD.stop`` in one write       stop clears continuous, start arms one sweep
 Register writes during a sweep                    ``SWEEP_CFG`` and ``CAPTURE_CFG`` at the next start;
                                                   others at once

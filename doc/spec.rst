@@ -10,8 +10,8 @@ copies of the hardened partition ``corr_tile`` then search slot and Doppler hypo
 word per slot to the tracking channels.
 
 The core runs on ``clk`` at 117 MHz (8.547 ns, 13 times the sample rate). The APB slave runs on
-``pclk`` at 50 MHz, asynchronous to ``clk``. Ports and registers are listed in the interface
-description (doc/interface.rst). The reference model in ``model/`` implements every arithmetic rule
+``pclk`` at 50 MHz, asynchronous to ``clk``. Ports and registers are listed in the Melaka-ACQ
+interface description. The reference model in ``model/`` implements every arithmetic rule
 of this document bit for bit.
 
 Time base
@@ -32,8 +32,12 @@ block index *b*        n div 8                               channelizer blocks
 block parity           b mod 2                               rotation of odd blocks
 window sample          n mod 1024                            AGC window
 millisecond phase      b mod 1125                            capture start boundary
-millisecond count      b div 1125 (32 bits, wraps)           ``TIME_REF``, ``MS_COUNT``
+millisecond count      completed blocks div 1125 (32 bits,   ``TIME_REF``, ``MS_COUNT``
+                       wraps)
 =====================  ====================================  ============================
+
+The millisecond count steps to m at the ``clk`` edge after the capture of sample n = 9000 m - 1,
+the last of block 1125 m - 1, since the time base counts a block as it completes.
 
 A millisecond boundary is a block *b* with b mod 1125 = 0. Because 1125 blocks of 104 cycles are
 exactly 117,000 cycles, boundaries recur every millisecond of ADC time.
@@ -46,7 +50,8 @@ is an outer code when its two top bits differ (values -8 to -5 and 4 to 7). Both
 counted, so a window holds 0 to 2,048 outer codes. At the end of each window the count *c* is
 compared with ``AGC_LIMITS``: the gain code decreases by one when c > high and increases by one
 when c < low (the decrease wins if both hold), and it stays within 0 to 63. In manual mode (``CTRL.agc_manual``) the gain code is
-``AGC_GAIN.manual`` and the window count still runs. The gain code resets to 32.
+``AGC_GAIN.manual`` and the window count still runs. On leaving manual mode the AGC steps on
+from the manual code. The gain code resets to 32.
 
 The gain code reaches the macro pin ``GAIN`` at the third ``clk`` edge after the edge that
 captures the last sample of a window (capture, count, compare, gain register). The macro latches
@@ -121,8 +126,9 @@ whether it is captured or not. Buffer nibbles that a capture does not write keep
 contents, and no partition reads them. The code phase of every result of the sweep counts from sample
 n = 8 b0 + 7 at the ADC pins. The core arms two cycles after it takes the ``CMD`` write, and b0
 is the first boundary block whose first slot nibble reaches the write path after that. A start is
-refused, and sets ``IRQ_STATUS.refused``, while a capture is armed or running, while a sweep runs,
-and when ``SWEEP_CFG.last`` is below ``first`` or above 20. A ``SWEEP_CFG.nms`` above
+refused, and sets ``IRQ_STATUS.refused``, while a capture is armed or running and from the end of
+a capture until its sweep is done, the wait for queue entries included, and when
+``SWEEP_CFG.last`` is below ``first`` or above 20. A ``SWEEP_CFG.nms`` above
 ``CAPTURE_CFG.ms`` is clamped to it.
 
 Slot sample j of the capture (j = 0 to 1125 M - 1) belongs to millisecond m = j div 1125 and
@@ -133,7 +139,8 @@ block. Buffers are not written outside a capture, and are only read during a swe
 
 Sample reads are time-division multiplexed. In cycle c only partition c mod 4 may read, so at most
 one macro is read in a cycle. A partition raises ``smp_req`` for one cycle with ``smp_addr`` (slot
-and word), at most once in any four consecutive cycles and with at most two requests outstanding.
+and word), at most once in any four consecutive cycles and with at most two requests outstanding
+(a request is outstanding from its ``smp_req`` cycle to its ``smp_valid`` cycle, both included).
 The top returns the 64-bit word with ``smp_valid`` for one cycle, in request order, at most 8
 cycles after the request cycle.
 
@@ -254,15 +261,16 @@ Clocks, resets and modes
 its pin and passes a two-flop synchronizer, whose output is registered once more, so the whole
 domain enters and leaves reset at one edge of its own clock. In scan mode (``scan_mode`` high) the
 pins drive the domains' resets directly. While the core is in reset, ``res_valid`` is low,
-``job_*``, ``smp_*`` and ``pk_*`` carry no transfers, and every APB access completes with
-``apb_pslverr`` high and read data 0. A word offered on the results link at the edge where the
-core reset takes effect counts as delivered only if ``res_ready`` was high at that edge.
+``job_*``, ``smp_*`` and ``pk_*`` carry no transfers, and APB accesses complete as the interface
+description's meeting-requests table gives. A word offered on the results link at the edge where
+the core reset takes effect counts as delivered only if ``res_ready`` was high at that edge.
 
-A core reset alone clears the core registers, the sample counts, the gain code (to 32), the
-thresholds, the queue and all partitions. It leaves the APB domain alone, except that an APB
-access in flight completes either with its data (if the acknowledge was seen) or with
-``apb_pslverr`` high. An APB reset alone clears the APB slave and ``irq``. A write in flight is
-then either done completely in the core or not at all, because the address, write flag and data
+A core reset alone returns every register of the register map to its reset value and clears the
+core registers, the sample counts, the gain code (to 32), the thresholds, the queue and all
+partitions. It leaves the APB domain alone, except that an APB access in flight completes either
+with its data (if the acknowledge was seen) or with ``apb_pslverr`` high. An APB reset alone
+clears the APB slave and ``irq`` and leaves the register map as it is. A write in flight is then
+either done completely in the core or not at all, because the address, write flag and data
 registers of the crossing are not reset and are loaded only while the request and the synchronized
 acknowledge are both low.
 
@@ -442,7 +450,8 @@ partitions' registers against the top's      mean within 0.4 ns of the top's    
 
 Run 4's figures are from ``make clock-report`` on its final database, whose extraction has four
 trunk nets in pieces, and from ``make check-clock-slew`` on the main flow's routed database
-before the repair stage (runs/clock_tree.rst, which also gives the attempts and their causes).
+before the repair stage (run record "Designed clock tree", which also gives the attempts and
+their causes).
 
 The flow and sign-off hold clock slew to 150 ps through ``set_max_transition -clock_path`` in
 both levels' constraints, and ``make check-clock-slew`` reads the slew at every pin of each tree
@@ -472,12 +481,12 @@ Timing budgets
 --------------
 
 All figures are at the slow corner (1.08 V, 125 C) with 8.547 ns, 0.25 ns setup uncertainty and
-5% derate on cells and nets.
+5% derate on cells and nets (10% on ``u_adc``, a typical-only view).
 
 ======================================  ======================================================
 path                                    budget
 ======================================  ======================================================
-``SMP_*`` pin to capture register       8.547 - 5.55 x 1.05 - 0.25 - setup, about 2.2 ns, so
+``SMP_*`` pin to capture register       8.547 - 5.55 x 1.10 - 0.25 - setup, about 1.9 ns, so
                                         the capture register sits at the keep-out edge
 gain register to ``GAIN`` pin           8.547 - 5.55 - 0.25 - clock-to-out, about 2.3 ns, so
                                         the gain register sits beside the pins

@@ -64,7 +64,7 @@ databases byte for byte and read the same figures at both levels.
 | core clock, partition | 117 MHz (8.547 ns), slow corner, 5% OCV | setup +1.091 ns slow, hold +0.057 ns fast; `SIGNOFF PASS corr_tile: 29 passed` | run 3 `make signoff`, runs/closure.rst |
 | core clock, top | 117 MHz | run 3b: setup +0.122 ns slow (`func`), +1.762 ns (`shift`); hold +0.138 ns slow, +0.088 ns fast, in both modes (run 2: setup -0.029 ns, hold -0.120 ns) | run 3b top sign-off, runs/closure.rst |
 | clocks, top | port registers within 0.5 ns of their mean, clock slew at most 150 ps (typical) | run 3b: port skew 0.426 ns slow, clock slew 113 ps typical, register spread 1.23 ns (run 2: port skew 0.587 ns; run 3: clock slew 251 ps) | run 3b top sign-off |
-| ADC sample bus | 65% budget (5.55 ns), 2.2 ns to the capture register | run 3b flat timing: setup +1.149 ns slow, hold +0.176 ns fast | `make flat-timing`, runs/closure.rst |
+| ADC sample bus | 65% budget (5.55 ns), 1.9 ns to the capture register | run 3b flat timing: setup +1.149 ns slow, hold +0.176 ns fast | `make flat-timing`, runs/closure.rst |
 | ADC gain code | 65% budget | run 3b flat timing: setup +1.374 ns slow, hold +0.096 ns fast | `make flat-timing` |
 | flat timing, both levels | setup and hold met, both modes, slow and fast | run 3b: `FLAT PASS`, setup +0.058 ns (`func` slow), hold +0.038 ns (fast, inside a partition copy; the partition's own sign-off reads +0.057 ns) | `make flat-timing` |
 | partition size | about 16,000 cells | 16,642 logic cells at `NUM_CORR` 40 | runs/trial_synthesis.rst |
