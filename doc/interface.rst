@@ -52,9 +52,9 @@ APB3 with wait states. Every access, error completions included, takes at least 
 because the request and the acknowledge each pass a two-flop synchronizer, except an access that a
 core reset ends after it was passed to the core, which completes with ``apb_pslverr`` high after
 at least 4 ``pclk`` cycles. Accesses to addresses that are not in the register map and writes to
-read-only registers complete with ``apb_pslverr`` high, read data 0 and no effect; an access near
-a core reset completes as the meeting-requests table below gives. A write takes effect in the core
-before ``apb_pready`` rises.
+read-only registers complete with ``apb_pslverr`` high; an access near a core reset completes as
+the meeting-requests table below gives. An access that completes with ``apb_pslverr`` high returns
+read data 0 and has no effect. A write takes effect in the core before ``apb_pready`` rises.
 
 Register map
 ------------
@@ -105,8 +105,8 @@ APB access that starts near a core reset          one that starts at or after th
                                                   after ``rst_n`` rises waits for the core and
                                                   completes normally; one that starts while
                                                   ``rst_n`` is low completes with ``apb_pslverr``
-                                                  high and read data 0, or normally if the core
-                                                  leaves reset within its first cycles
+                                                  high, or normally if the core leaves reset
+                                                  within its first cycles
 Core reset while an APB access is in flight       completes with its data if the acknowledge was seen,
                                                   else with ``apb_pslverr`` high
 APB reset while a write is in flight              the write is done completely or not at all
